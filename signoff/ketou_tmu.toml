@@ -1,0 +1,166 @@
+# ============================================================================
+# ketou_tmu.toml
+# Sign-off configuration of the Ketou-TMU top level
+# ============================================================================
+
+include  = "signoff/ketou_tmu.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/ketou_tmu/synth.v"
+odb   = "build/ketou_tmu/final.odb"
+gds   = "build/ketou_tmu/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ketou_tmu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ketou_tmu.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The scan ports are idle in functional mode and keep half a period of their
+# own clock, rounded down to the picosecond that the SDC writes.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 49.9]
+output_pct = [0.0, 49.9]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["views/fakeram7_256x32_model.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["views/fakeregfile_64x64_model.sv"]
+
+# The sensor is a black box with no layout of its own.
+[[macro]]
+name  = "thermal_sensor"
+lef   = "views/thermal_sensor.lef"
+lib   = { SS = "views/thermal_sensor_ss.lib", TT = "views/thermal_sensor_tt.lib", FF = "views/thermal_sensor_ff.lib" }
+model = ["views/thermal_sensor_model.sv"]
+
+[[macro]]
+name = "tmu_slice"
+lef  = "build/tmu_slice/views/tmu_slice.lef"
+gds  = "build/tmu_slice/final.gds"
+lib  = { SS = "build/tmu_slice/views/tmu_slice_SS.lib", TT = "build/tmu_slice/views/tmu_slice_TT.lib", FF = "build/tmu_slice/views/tmu_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan cells and stitched into chains after placement"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]"]
+reason = "l2_req_addr is the byte address of a 32-byte line, so its five low bits are zero"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Shift and capture run with test_mode high, which takes both resets straight
+# from their ports past the synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the raw resets reach the registers in test"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in pclk"
+
+# Each side samples the other side's toggle one stage deeper than its reset
+# status, so a reset is never read as a request or an acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_toggle", "u_apb_bridge.ack_toggle"]
+stages = 3
+reason = "APB toggle handshake between pclk and clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.apb_reset_status", "u_apb_bridge.core_reset_status"]
+reason = "each side of the bridge clears its handshake while the other domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+reason = "address, direction and write data are held in pclk from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_read_data", "u_apb_bridge.held_error"]
+reason = "read data and error are held in clk from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sensor_alarm"]
+reason = "the sensor alarm is asynchronous and enters clk through tmu_sync"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bumps on the planned 243 x 228 um die, 50 um apart for each rail. The VDD
+# site at the die centre is given to VDD_SENSE, whose bump lies over the
+# sensor. Each point must sit on an M9 strap of its own net.
+[power]
+workload = "test=workload,seed=1"
+
+[power.sources]
+VDD = [
+  ["M9",  21.5,  14.0], ["M9",  21.5,  64.0], ["M9",  21.5, 114.0], ["M9",  21.5, 164.0],
+  ["M9",  21.5, 214.0], ["M9",  71.5,  14.0], ["M9",  71.5,  64.0], ["M9",  71.5, 114.0],
+  ["M9",  71.5, 164.0], ["M9",  71.5, 214.0], ["M9", 121.5,  14.0], ["M9", 121.5,  64.0],
+  ["M9", 121.5, 164.0], ["M9", 121.5, 214.0], ["M9", 171.5,  14.0], ["M9", 171.5,  64.0],
+  ["M9", 171.5, 114.0], ["M9", 171.5, 164.0], ["M9", 171.5, 214.0], ["M9", 221.5,  14.0],
+  ["M9", 221.5,  64.0], ["M9", 221.5, 114.0], ["M9", 221.5, 164.0], ["M9", 221.5, 214.0],
+]
+VSS = [
+  ["M9",  46.5,  39.0], ["M9",  46.5,  89.0], ["M9",  46.5, 139.0], ["M9",  46.5, 189.0],
+  ["M9",  96.5,  39.0], ["M9",  96.5,  89.0], ["M9",  96.5, 139.0], ["M9",  96.5, 189.0],
+  ["M9", 146.5,  39.0], ["M9", 146.5,  89.0], ["M9", 146.5, 139.0], ["M9", 146.5, 189.0],
+  ["M9", 196.5,  39.0], ["M9", 196.5,  89.0], ["M9", 196.5, 139.0], ["M9", 196.5, 189.0],
+]
+VDD_SENSE = [
+  ["M9", 121.5, 114.0],
+]

@@ -1,0 +1,87 @@
+# ============================================================================
+# tmu_slice.toml
+# Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/tmu_slice.limits.toml"
+design  = "designs/tmu_slice.json"
+patience = 2
+
+[files]
+synth = "build/tmu_slice/synth.v"
+odb   = "build/tmu_slice/final.odb"
+gds   = "build/tmu_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tmu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tmu_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every slice port is registered inside the slice and again in the top, so a
+# boundary path is one wire and a cell or two on each side. The top gets 60%
+# of the period on inputs and 55% on outputs, and the slice keeps the rest.
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["views/fakeram7_256x32_model.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["views/fakeregfile_64x64_model.sv"]
+
+# The top bench that tests the slice in place also holds the sensor.
+[[macro]]
+name  = "thermal_sensor"
+model = ["views/thermal_sensor_model.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan cells and stitched into chains after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,seed=1"
