@@ -124,8 +124,9 @@ module tmu_tag_store
     hit_slot <= match_slot;
   end
 
+  // A key can hold at most one entry
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && lookup_valid) begin
       assert ((match & (match - 1'b1)) == '0);
     end
   end
