@@ -1,0 +1,148 @@
+# ============================================================================
+# ketou_tmu.func.sdc
+# Ketou-TMU top level, functional mode
+# ============================================================================
+
+# Times in ps, capacitance in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 943   [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The header SRAMs have a typical view only, so their arcs carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the reset synchronizers in the reset path.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# clk: texture pipeline
+# ----------------------------------------------------------------------------
+
+set core [at_mean_arrival clk]
+
+set pipeline_in  [get_ports {req_valid req_data[*] smp_ready}]
+set pipeline_out [get_ports {smp_valid smp_data[*] req_ready}]
+
+set_input_delay  {*}$core -max 380 $pipeline_in
+set_input_delay  {*}$core -min 0   $pipeline_in
+set_output_delay {*}$core -max 425 $pipeline_out
+set_output_delay {*}$core -min 0   $pipeline_out
+
+# ----------------------------------------------------------------------------
+# clk: L2
+# ----------------------------------------------------------------------------
+
+set l2_in  [get_ports {l2_rd_valid l2_rd_data[*] l2_req_ready}]
+set l2_out [get_ports {l2_req_valid l2_req_addr[*] l2_rd_ready}]
+
+set_input_delay  {*}$core -max 515 $l2_in
+set_input_delay  {*}$core -min 0   $l2_in
+set_output_delay {*}$core -max 500 $l2_out
+set_output_delay {*}$core -min 0   $l2_out
+
+# ----------------------------------------------------------------------------
+# clk: scan and test ports
+# ----------------------------------------------------------------------------
+
+# The chains are idle in this mode. Half a period keeps their ports timed.
+set scan_core_in  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set_input_delay  {*}$core -max 471 $scan_core_in
+set_input_delay  {*}$core -min 0   $scan_core_in
+set_output_delay {*}$core -max 471 $scan_core_out
+set_output_delay {*}$core -min 0   $scan_core_out
+
+# ----------------------------------------------------------------------------
+# pclk: APB
+# ----------------------------------------------------------------------------
+
+set apb [at_mean_arrival pclk]
+
+set apb_in  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb -max 5000 $apb_in
+set_input_delay  {*}$apb -min 0    $apb_in
+set_output_delay {*}$apb -max 5000 $apb_out
+set_output_delay {*}$apb -min 0    $apb_out
+
+# Chain 8 holds the pclk registers.
+set_input_delay  {*}$apb -max 5000 [get_ports {scan_in[8]}]
+set_input_delay  {*}$apb -min 0    [get_ports {scan_in[8]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb -min 0    [get_ports {scan_out[8]}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asynchronous, so their bound below counts from the port
+# with no input delay.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb  0 [get_ports presetn]
+
+# rst_n is asserted asynchronously and released through its synchronizer,
+# so its path is bounded to one core period and carries no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn is asserted asynchronously and released through its synchronizer
+# in pclk, so its path is bounded like rst_n and carries no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+
+# The APB toggle bridge samples every crossing signal through a synchronizer
+# or while it is held, so each path is bounded to one core period without a
+# hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The same holds for the bridge's return path into pclk.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Thermal sensor
+# ----------------------------------------------------------------------------
+
+# ALARM has no arc in the sensor's view. It enters clk through a synchronizer,
+# so its wire to the first stage is bounded to one core period without hold.
+set_max_delay 943 -ignore_clock_latency -from [get_pins u_sensor/ALARM]
+set_false_path -hold -from [get_pins u_sensor/ALARM]

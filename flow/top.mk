@@ -1,0 +1,86 @@
+# ============================================================================
+# top.mk
+# Make targets for the ketou_tmu top level
+# ============================================================================
+
+TOP_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_BUILD   := $(TOP_DIR)/build/ketou_tmu
+TOP_CONFIG  := $(TOP_DIR)/flow/top/config.mk
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/ketou_tmu/base
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so the
+# full list has to come from the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The slice's views come from its own placed run, the sensor's from views/.
+TOP_SLICE_VIEWS  ?= $(TOP_DIR)/build/tmu_slice/views
+TOP_SENSOR_VIEWS ?= $(TOP_DIR)/views
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(TOP_CONFIG) \
+            DONT_USE_CELLS="$(TOP_DONT_USE)" \
+            SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+            SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) \
+            NUM_CORES=4
+
+TOP_TIME     = /usr/bin/time -f "%e s elapsed, %M kB peak"
+TOP_OPENROAD = cd $(TOP_DIR) && TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+               SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) openroad -no_init -threads 4 -exit
+
+.PHONY: synth-top floorplan-top place-top check-top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+TOP_RTL   := $(wildcard $(TOP_DIR)/rtl/*.sv)
+TOP_VIEWS := $(wildcard $(TOP_SLICE_VIEWS)/tmu_slice.lef $(TOP_SLICE_VIEWS)/tmu_slice_SS.lib \
+                        $(TOP_SENSOR_VIEWS)/thermal_sensor.lef $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib)
+
+# Every stage reads the views, the functional SDC and the shared scripts.
+TOP_STAGE := $(TOP_DIR)/flow/top/setup.tcl $(TOP_DIR)/constraints/ketou_tmu.func.sdc \
+             $(wildcard $(TOP_DIR)/flow/common/*.tcl)
+
+$(TOP_BUILD)/synth.odb: $(TOP_RTL) $(TOP_VIEWS) $(TOP_CONFIG) $(TOP_DIR)/constraints/ketou_tmu.func.sdc
+	mkdir -p $(TOP_BUILD)
+	TMPDIR=/tmp $(TOP_TIME) $(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	grep -A60 "=== ketou_tmu ===" $(TOP_BUILD)/orfs/reports/asap7/ketou_tmu/base/synth_stat.txt \
+	  | grep -m1 "cells" | tee $(TOP_BUILD)/synth_cells.txt
+
+synth-top: $(TOP_BUILD)/synth.odb
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan and power
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.odb $(TOP_DIR)/flow/top/floorplan.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/floorplan.log flow/top/floorplan.tcl
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(TOP_DIR)/flow/top/scan.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/scan.log flow/top/scan.tcl
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan.odb $(TOP_DIR)/flow/top/pdn.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/pdn.log flow/top/pdn.tcl
+
+floorplan-top: $(TOP_BUILD)/pdn.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/flow/top/global_place.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/global_place.log flow/top/global_place.tcl
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/global_place.odb $(TOP_DIR)/flow/top/detail_place.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/detail_place.log flow/top/detail_place.tcl
+
+place-top: $(TOP_BUILD)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-top: $(TOP_BUILD)/placed.odb
+	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl

@@ -1,0 +1,211 @@
+# ============================================================================
+# pdn.tcl
+# Top power grid, M1 to M9, and the sensor rail
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage $build_dir/scan.odb
+
+set block [ord::get_db_block]
+
+set sensor ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "thermal_sensor"} { set sensor $inst }
+}
+if {$sensor eq ""} { error "no thermal_sensor instance" }
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SENSE -inst_pattern [$sensor getName] -pin_pattern {^VDD_SENSE$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSE
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The spine repeats the slice's rails and straps. M7, M8 and M9 cover the
+# whole die, and the slices' M6 pins join them through the M7 straps.
+# Stacked vias from M6 straight to M9 left spine straps without a via, and
+# pdngen then stopped in channel repair (PDN-0179), so M7 carries sparse
+# straps at 10% of its tracks. The M9 pitch of 12.5 um puts a strap of each
+# rail under every bump of the 50 um bump grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.0   -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.0   -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 2.0   -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Closer cuts break the V6 spacing rule and the GDS wire check above M7.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells tmu_slice -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Header SRAMs
+# ----------------------------------------------------------------------------
+
+# The SRAM rails run on M4 across the macro, and the spine's M5 straps pass
+# over them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Sensor
+# ----------------------------------------------------------------------------
+
+# VDD_SENSE has its own straps over the sensor, fed from its own bump. The
+# core's M7 to M9 straps stop at the sensor's halo, so the sensor rail meets
+# no core strap. The sensor's VSS pin takes the spine's M6 VSS straps that
+# pass under it.
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells [[$sensor getMaster] getName] \
+  -grid_over_boundary -halo {4.0 4.0 4.0 4.0}
+add_pdn_stripe -grid sensor -layer M8 -width 1.600 -pitch 8.0 -offset 2.0 -nets VDD_SENSE
+add_pdn_stripe -grid sensor -layer M9 -width 1.600 -pitch 8.0 -offset 2.0 -nets VDD_SENSE
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+# The channel between the slice columns has no rows. M5 and M6 are blocked
+# there while the grid is built, because strap pieces in it would reach no
+# via and stop pdngen's channel repair.
+set west_edge  0
+set east_edge  [$block getDieArea]
+set east_edge  [$east_edge xMax]
+set spine_low  [[$block getCoreArea] yMax]
+set spine_high [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tmu_slice"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < $east_edge / 2} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+  if {[$inst getOrient] eq "MX"} {
+    set spine_low [expr {min($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {max($spine_high, [$box yMin])}]
+  }
+}
+set core [$block getCoreArea]
+set channel_blocks {}
+foreach layer {M5 M6} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lappend channel_blocks [odb::dbObstruction_create $block $tech_layer $west_edge [$core yMin] $east_edge $spine_low]
+  lappend channel_blocks [odb::dbObstruction_create $block $tech_layer $west_edge $spine_high $east_edge [$core yMax]]
+}
+
+# M7 is blocked over the sensor and its halo, except over the sensor's own
+# supply pins, so that the core's M7 straps stop at the halo while the
+# sensor grid still drops its vias onto the pins.
+set halo_dbu   [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+set sensor_box [$sensor getBBox]
+set keep_x1    [expr {[$sensor_box xMin] - $halo_dbu}]
+set keep_y1    [expr {[$sensor_box yMin] - $halo_dbu}]
+set keep_x2    [expr {[$sensor_box xMax] + $halo_dbu}]
+set keep_y2    [expr {[$sensor_box yMax] + $halo_dbu}]
+set m7         [[ord::get_db_tech] findLayer M7]
+if {[$sensor getOrient] ne "R0"} { error "the sensor must stand in R0" }
+lassign [$sensor getOrigin] origin_x origin_y
+set pin_spans {}
+foreach mterm [[$sensor getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry getTechLayer] ne $m7} continue
+      lappend pin_spans [list [expr {$origin_x + [$geometry xMin]}] [expr {$origin_x + [$geometry xMax]}]]
+    }
+  }
+}
+set x $keep_x1
+foreach span [lsort -integer -index 0 $pin_spans] {
+  lassign $span pin_x1 pin_x2
+  lappend channel_blocks [odb::dbObstruction_create $block $m7 $x $keep_y1 $pin_x1 $keep_y2]
+  set x $pin_x2
+}
+lappend channel_blocks [odb::dbObstruction_create $block $m7 $x $keep_y1 $keep_x2 $keep_y2]
+
+pdngen
+
+foreach obstruction $channel_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# ----------------------------------------------------------------------------
+# Supply ports and bumps
+# ----------------------------------------------------------------------------
+
+# VDD_SENSE gets its port on its own M9 strap over the sensor.
+set sense_net [$block findNet VDD_SENSE]
+set sense_straps {}
+foreach swire [$sense_net getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} { lappend sense_straps $sbox }
+  }
+}
+if {![llength $sense_straps]} { error "VDD_SENSE has no M9 strap" }
+set sense_strap [lindex $sense_straps 0]
+set sense_term  [odb::dbBTerm_create $sense_net VDD_SENSE]
+$sense_term setIoType INOUT
+$sense_term setSigType POWER
+set sense_pin [odb::dbBPin_create $sense_term]
+odb::dbBox_create $sense_pin [$sense_strap getTechLayer] \
+  [$sense_strap xMin] [$sense_strap yMin] [$sense_strap xMax] [$sense_strap yMax]
+$sense_pin setPlacementStatus FIRM
+
+# VDD and VSS bumps stand on their M9 straps, each rail on a 50 um grid and
+# the two rails offset by half a pitch. None is placed within 15 um of the
+# VDD_SENSE bump.
+set dbu       [$block getDbUnitsPerMicron]
+set sense_x   [expr {([$sense_strap xMin] + [$sense_strap xMax]) / 2.0 / $dbu}]
+set sense_y   [expr {([$sense_strap yMin] + [$sense_strap yMax]) / 2.0 / $dbu}]
+set strap_x   {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+      lappend strap_x [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set first_x    [tcl::mathfunc::min {*}$strap_x]
+set die        [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set bump_file  [open $build_dir/bumps.txt w]
+puts $bump_file [format "%-10s %10s %10s" net x_um y_um]
+puts $bump_file [format "%-10s %10.3f %10.3f" VDD_SENSE $sense_x $sense_y]
+foreach {net x_start y_start} [list VDD $first_x 14.0 VSS [expr {$first_x + 31.25}] 39.0] {
+  for {set x $x_start} {$x < $die_width - 2} {set x [expr {$x + 50}]} {
+    for {set y $y_start} {$y < $die_height - 2} {set y [expr {$y + 50}]} {
+      if {hypot($x - $sense_x, $y - $sense_y) < 15} continue
+      puts $bump_file [format "%-10s %10.3f %10.3f" $net $x $y]
+    }
+  }
+}
+close $bump_file
+puts [exec cat $build_dir/bumps.txt]
+
+write_db $build_dir/pdn.odb
