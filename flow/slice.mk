@@ -1,0 +1,94 @@
+# ============================================================================
+# slice.mk
+# tmu_slice build targets through placement
+# ============================================================================
+
+SLICE_BUILD     := build/tmu_slice
+SLICE_ORFS      := $(SLICE_BUILD)/orfs/results/asap7/tmu_slice/base
+SLICE_VIEW_DIR  := $(SLICE_BUILD)/views
+SLICE_CONFIG    := flow/slice/config.mk
+SLICE_THREADS   := 4
+
+# The platform overwrites DONT_USE_CELLS, so the list must come from make's
+# command line to keep DFFHQx4 out of mapping.
+SLICE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_ORFS_MAKE  = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+                   NUM_CORES=$(SLICE_THREADS) \
+                   DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
+SLICE_OPENROAD   = env SLICE_BUILD=$(abspath $(SLICE_BUILD)) \
+                   PROJECT_ROOT=$(CURDIR) \
+                   openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
+
+SLICE_TIME       = /usr/bin/time -f "%e s elapsed, %M kB peak"
+
+.PHONY: synth-slice floorplan-slice place-slice views-slice check-slice
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth-slice: $(SLICE_BUILD)/1_synth.odb
+
+$(SLICE_BUILD)/1_synth.odb: $(SLICE_CONFIG) constraints/tmu_slice.func.sdc $(wildcard rtl/*.sv)
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_TIME) $(SLICE_ORFS_MAKE) synth
+	cp $(SLICE_ORFS)/1_synth.odb $@
+	cp $(SLICE_ORFS)/1_2_yosys.v $(SLICE_BUILD)/synth.v
+	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/1_synth_report.log flow/slice/synth_report.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan and power grid
+# ----------------------------------------------------------------------------
+
+floorplan-slice: $(SLICE_BUILD)/2_3_pdn.odb
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/1_synth.odb flow/slice/floorplan.tcl flow/common/kit.tcl flow/common/scan_swap.tcl
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/2_1_floorplan.log flow/slice/floorplan.tcl
+
+$(SLICE_BUILD)/2_2_scan.odb: $(SLICE_BUILD)/2_1_floorplan.odb flow/slice/scan.tcl flow/common/scan_swap.tcl
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/2_2_scan.log flow/slice/scan.tcl
+
+$(SLICE_BUILD)/2_3_pdn.odb: $(SLICE_BUILD)/2_2_scan.odb flow/slice/pdn.tcl
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/2_3_pdn.log flow/slice/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place-slice: $(SLICE_BUILD)/3_2_detail_place.odb
+
+$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_BUILD)/2_3_pdn.odb flow/slice/global_place.tcl flow/common/scan_stitch.tcl constraints/tmu_slice.func.sdc
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/3_1_global_place.log flow/slice/global_place.tcl
+
+$(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_BUILD)/3_1_global_place.odb flow/slice/detail_place.tcl
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/3_2_detail_place.log flow/slice/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Estimated views for the top
+# ----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow corner's clock-to-output delays.
+SLICE_CORNERS := SS TT FF
+
+views-slice: $(SLICE_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEW_DIR)/tmu_slice_$(corner).lib)
+
+$(SLICE_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/abstract.tcl
+	mkdir -p $(SLICE_VIEW_DIR)
+	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_abstract.log flow/slice/abstract.tcl
+
+$(SLICE_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
+	mkdir -p $(SLICE_VIEW_DIR)
+	env SLICE_CORNER=$* $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_timing_model_$*.log flow/slice/timing_model.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+check-slice: $(SLICE_BUILD)/3_2_detail_place.odb
+	env SLICE_CHECK_DB=$(abspath $(SLICE_BUILD)/3_2_detail_place.odb) \
+	  SLICE_CONFIG_FILE=$(abspath $(SLICE_CONFIG)) \
+	  openroad -no_init -no_splash -exit -threads $(SLICE_THREADS) scripts/check_slice_floorplan.tcl

@@ -1,0 +1,28 @@
+# ============================================================================
+# abstract.tcl
+# Abstract LEF and pin table of the placed slice
+# ============================================================================
+
+read_db $::env(SLICE_BUILD)/3_2_detail_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set views $::env(SLICE_BUILD)/views
+
+write_abstract_lef -bloat_occupied_layers $views/tmu_slice.lef
+
+# ----------------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------------
+
+set table [open $views/tmu_slice.pins.txt w]
+puts $table [format "%-24s %-6s %-6s %10s %10s" pin dir layer x_um y_um]
+foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $table [format "%-24s %-6s %-6s %10.3f %10.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
+        [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+}
+close $table
