@@ -37,4 +37,11 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_2_detail_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_2_detail_place_electrical.rpt
 
+global_connect
+
+source $::env(PROJECT_ROOT)/flow/common/gate.tcl
+gate_macros
+gate_supplies {VDD VSS} 1
+flow_gate_finish "detailed placement"
+
 write_db $::env(SLICE_BUILD)/3_2_detail_place.odb

@@ -6,6 +6,7 @@
 source $::env(PROJECT_ROOT)/flow/common/kit.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+source $::env(PROJECT_ROOT)/flow/common/gate.tcl
 
 kit_read_liberty SS
 read_db $::env(SLICE_BUILD)/2_3_pdn.odb
@@ -47,5 +48,18 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 report_cell_summary "global placement"
 report_worst_slack -max
 report_tns
+
+# ----------------------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------------------
+
+# Repair adds buffers, which join the supplies only here.
+global_connect
+
+gate_read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
+gate_unconstrained
+gate_macros
+gate_supplies {VDD VSS}
+flow_gate_finish "global placement"
 
 write_db $::env(SLICE_BUILD)/3_1_global_place.odb

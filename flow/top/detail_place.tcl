@@ -51,4 +51,11 @@ foreach inst [$block getInsts] {
 puts [format "spine rows %.1f um2, standard cells %.1f um2, utilization %.1f%%" \
   $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
 
+global_connect
+
+source $project_root/flow/common/gate.tcl
+gate_macros
+gate_supplies {VDD VSS VDD_SENSE} 1
+flow_gate_finish "detailed placement"
+
 write_db $build_dir/placed.odb

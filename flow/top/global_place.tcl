@@ -147,4 +147,19 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
 
 report_cell_summary "global placement"
+
+# ----------------------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------------------
+
+# Repair adds buffers, which join the supplies only here.
+global_connect
+
+source $project_root/flow/common/gate.tcl
+gate_read_sdc $project_root/constraints/ketou_tmu.func.sdc
+gate_unconstrained
+gate_macros
+gate_supplies {VDD VSS VDD_SENSE}
+flow_gate_finish "global placement"
+
 write_db $build_dir/global_place.odb
