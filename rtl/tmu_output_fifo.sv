@@ -39,9 +39,7 @@ module tmu_output_fifo
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      sample <= push_data;
-    end
+    sample <= push_data;
   end
 
   // ==========================================================================
