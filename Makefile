@@ -1,0 +1,80 @@
+# ============================================================================
+# Makefile
+# Ketou-TMU build, checks and hand-off views
+# ============================================================================
+
+SHELL        := /bin/bash
+NUM_CORES    ?= 4
+export NUM_CORES
+
+.PHONY: all ci check model-test four-state bench-top bench-slice early-slice early-top picture-top clean
+
+all: place-slice place-top
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+include flow/slice.mk
+include flow/top.mk
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+model-test:
+	python3 -m pytest -q tests/model
+
+four-state:
+	bash scripts/four_state.sh
+
+bench-top:
+	signoff run signoff/ketou_tmu.toml --only lock,design,bench
+
+bench-slice:
+	signoff run signoff/tmu_slice.toml --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+
+early-slice: place-slice
+	signoff run signoff/tmu_slice.toml --early build/tmu_slice/3_2_detail_place.odb
+
+early-top: place-top
+	signoff run signoff/ketou_tmu.toml --early build/ketou_tmu/placed.odb
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+                $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(KIT_LEF)/fakeram7_256x32.lef \
+                views/thermal_sensor.lef \
+                build/tmu_slice/views/tmu_slice.lef
+
+picture-top: place-top
+	echo 'read_db build/ketou_tmu/placed.odb; write_def build/ketou_tmu/placed.def' \
+	  | openroad -no_init -no_splash -exit > build/ketou_tmu/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd design=build/ketou_tmu/placed.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=build/ketou_tmu/placed.png
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CHECKS := model-test four-state bench-top bench-slice place-slice check-slice \
+          early-slice views-slice place-top check-top early-top
+
+check:
+	bash scripts/run_checks.sh $(CHECKS)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/*
