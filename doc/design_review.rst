@@ -102,11 +102,11 @@ R13   The coordinate origin was undefined, so   high      Integer coordinates ar
       still pass its own tests.                           for the footprints, weights, nearest      |model-chroma-siting|,
                                                           selection and rounding.                   |bench-edges|
 
-R14   Fills read ahead of the decoder past the  medium    The fill engine requests at most 9 lines  |bench-random|, tile at a
-      end of a tile's payload with no stated              (288 bytes) past the line holding the     frame's end
-      bound, so a tile at the end of a frame              last payload bit. The memory must answer
-      could read memory that the system does              all such reads, and frames carry
-      not map.                                            288 bytes of padding past that line.
+R14   Fills read ahead of the decoder past the  medium    The fill engine requests at most 10       |bench-random|, tile at a
+      end of a tile's payload with no stated              lines (320 bytes) past the line holding   frame's end
+      bound, so a tile at the end of a frame              the last payload bit. The memory must
+      could read memory that the system does              answer all such reads, and frames carry
+      not map.                                            320 bytes of padding past that line.
 
 R15   The toggle and the reset status of one    high      Each side synchronizes the other side's   |bench-resets|, random
       bridge side cross separately. A core                toggle through at least one more stage    phases

@@ -174,12 +174,13 @@ the tile's error bit and sets the sticky ``STATUS.FORMAT_ERROR``. The largest
 tile payload is 24 x 140 = 3,360 bits.
 
 The fill engine reads ahead of the decoder and does not know where a tile ends,
-so it can request up to 9 lines (288 bytes) past the line that holds a tile's
-last payload bit, and one line for each header. The nine are the slice's 8
-credits and the second line of its decode window, whose credit returns when it
-enters the window. The memory must answer all such reads. A frame must
-therefore be readable as whole 32-byte lines up to 288 bytes past the end of
-the line that holds its last payload bit. Header lines are
+so it can request up to 10 lines (320 bytes) past the line that holds a tile's
+last payload bit, and one line for each header. The ten are the slice's 8
+credits and the two lines of its decode window, whose credits return as lines
+enter the window. The window still shifts once after the last subblock when
+that subblock ends on a line boundary. The memory must answer all such reads.
+A frame must therefore be readable as whole 32-byte lines up to 320 bytes past
+the end of the line that holds its last payload bit. Header lines are
 also read whole, so the header table must be readable to the end of its last
 line.
 

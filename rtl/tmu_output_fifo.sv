@@ -48,7 +48,7 @@ module tmu_output_fifo
 
   logic [SMP_W-1:0] entry [OUT_FIFO_DEPTH];
   logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
+  logic [OUT_FIFO_DEPTH-1:0] read_select;
   logic [PTR_W:0]   count;
   logic             stored;
   logic             fifo_push;
@@ -60,12 +60,14 @@ module tmu_output_fifo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr  <= '0;
+      read_select <= OUT_FIFO_DEPTH'(1);
       count     <= '0;
       stored    <= 1'b0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(fifo_push);
-      read_ptr  <= read_ptr + PTR_W'(fifo_pop);
+      if (fifo_pop) begin
+        read_select <= {read_select[OUT_FIFO_DEPTH-2:0], read_select[OUT_FIFO_DEPTH-1]};
+      end
       count     <= count + (PTR_W+1)'(fifo_push) - (PTR_W+1)'(fifo_pop);
       stored    <= (count + (PTR_W+1)'(fifo_push) - (PTR_W+1)'(fifo_pop)) != '0;
     end
@@ -94,8 +96,19 @@ module tmu_output_fifo
   // Port
   // ==========================================================================
 
+  // The head entry is picked by a one-hot pointer and an AND-OR tree, because
+  // a binary pointer's decode did not fit the 425 ps output budget.
+  logic [SMP_W-1:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int slot = 0; slot < OUT_FIFO_DEPTH; slot++) begin
+      head = head | (entry[slot] & {SMP_W{read_select[slot]}});
+    end
+  end
+
   assign smp_valid = stored | sample_valid;
-  assign smp_data  = stored ? entry[read_ptr] : sample;
+  assign smp_data  = stored ? head : sample;
   assign taken     = smp_valid & smp_ready;
   assign empty     = ~smp_valid;
 
