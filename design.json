@@ -2,6 +2,7 @@
   "top": "ketou_tmu",
   "files": [
     "rtl/tmu_pkg.sv",
+    "rtl/ketou_tmu.sv",
     "rtl/thermal_sensor.sv",
     "rtl/tmu_apb_bridge_clk.sv",
     "rtl/tmu_apb_bridge_pclk.sv",
@@ -19,6 +20,7 @@
     "rtl/tmu_payload_buffer.sv",
     "rtl/tmu_quad_select.sv",
     "rtl/tmu_read_tracker.sv",
+    "rtl/tmu_register_bank.sv",
     "rtl/tmu_request_queue.sv",
     "rtl/tmu_reset_sync.sv",
     "rtl/tmu_residual_unpack.sv",
@@ -29,17 +31,32 @@
     "rtl/tmu_sram_64x64_2p.sv",
     "rtl/tmu_sync.sv",
     "rtl/tmu_tag_store.sv",
-    "rtl/tmu_tile_decoder.sv",
-    "rtl/ketou_tmu.sv"
+    "rtl/tmu_tile_decoder.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0,  "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ketou_tmu_tb",
@@ -54,7 +71,9 @@
       "tb/ketou_tmu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -62,21 +81,36 @@
       "+test=fills +seed=2",
       "+test=footprint +seed=3",
       "+test=random +seed=4",
+      "+test=random +seed=11 +pressure=60",
       "+test=registers +seed=5",
       "+test=sensor +seed=6",
       "+test=invalidate +seed=7",
       "+test=core_reset +seed=8",
-      "+test=apb_reset +seed=9"
+      "+test=apb_reset +seed=9",
+      "+test=vectors +seed=10"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tmu_model.py",
-  "macros": ["fakeram7_256x32", "fakeregfile_64x64", "thermal_sensor", "tmu_slice"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "thermal_sensor",
+    "tmu_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",
-    "sdc": ["constraints/ketou_tmu.func.sdc"]
+    "sdc": [
+      "constraints/ketou_tmu.func.sdc"
+    ]
   },
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

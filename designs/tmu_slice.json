@@ -17,13 +17,22 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ketou_tmu_tb",
     "instance": "dut.u_slice0",
     "files": [
+      "rtl/ketou_tmu.sv",
       "rtl/thermal_sensor.sv",
       "rtl/tmu_apb_bridge_clk.sv",
       "rtl/tmu_apb_bridge_pclk.sv",
@@ -35,12 +44,12 @@
       "rtl/tmu_lookup_stage.sv",
       "rtl/tmu_output_fifo.sv",
       "rtl/tmu_read_tracker.sv",
+      "rtl/tmu_register_bank.sv",
       "rtl/tmu_request_queue.sv",
       "rtl/tmu_reset_sync.sv",
       "rtl/tmu_return_crossbar.sv",
       "rtl/tmu_sensor_interface.sv",
       "rtl/tmu_sync.sv",
-      "rtl/ketou_tmu.sv",
       "tb/thermal_sensor_env.sv",
       "tb/tmu_tb_pkg.sv",
       "tb/apb_master.sv",
@@ -51,7 +60,9 @@
       "tb/ketou_tmu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -59,21 +70,34 @@
       "+test=fills +seed=2",
       "+test=footprint +seed=3",
       "+test=random +seed=4",
+      "+test=random +seed=11 +pressure=60",
       "+test=registers +seed=5",
       "+test=sensor +seed=6",
       "+test=invalidate +seed=7",
       "+test=core_reset +seed=8",
-      "+test=apb_reset +seed=9"
+      "+test=apb_reset +seed=9",
+      "+test=vectors +seed=10"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tmu_model.py",
-  "macros": ["fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/slice/config.mk",
-    "sdc": ["constraints/tmu_slice.func.sdc"]
+    "sdc": [
+      "constraints/tmu_slice.func.sdc"
+    ]
   },
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -374,7 +374,7 @@ module ketou_tmu_tb;
       else
         quiet = 0;
       guard++;
-      if (guard > 400000) begin
+      if (guard > 100000) begin
         fail($sformatf("design never went idle (%0d samples outstanding)", expected_queue.size()));
         finish_run();
       end
@@ -504,6 +504,18 @@ module ketou_tmu_tb;
       fail($sformatf("decode rate at w = 4 does not hold at an L2 latency of 21 (%0.1f against %0.1f cycles)",
                      w4_slow, w4_fast));
     check_registers("after the decode-rate fills");
+
+    // Tiles that end exactly at the end of a line
+    for (int i = 0; i < 4; i++) begin
+      int          frame;
+      logic [39:0] header;
+      header = next_free;
+      frame = add_line_end_frame(header[39:5], header + 40'h40);
+      next_free = header + 40'h800;
+      set_latency(1 + 7 * i, 1 + 7 * i);
+      stimulus.push_back(tile_request(frame, 0, 0));
+      wait_idle();
+    end
 
     // Back-to-back short fills in slice 0
     short_tiles = new_frame(11, 11, 0, 1, 0);
@@ -1002,6 +1014,24 @@ module ketou_tmu_tb;
       check_registers("after INVALIDATE during traffic");
     end
 
+    // INVALIDATE while the reset sweep runs
+    rst_n = 1'b0;
+    #40ns;
+    rst_n = 1'b1;
+    #65ns;
+    reg_write(REG_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_CTRL, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0])
+      fail("INVALIDATE during the reset sweep never finished");
+    for (int i = 0; i < 200; i++)
+      stimulus.push_back(random_request(frame, 5));
+    wait_idle();
+    check_registers("after INVALIDATE during the reset sweep");
+
     // New tile contents are fetched after INVALIDATE
     for (int ty = 0; ty <= 3; ty++)
       for (int tx = 0; tx <= 3; tx++)
@@ -1321,7 +1351,7 @@ module ketou_tmu_tb;
 
   string test_name = "workload";
   int    seed      = 1;
-  int    timeout_us = 2000;
+  int    timeout_us = 300;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))

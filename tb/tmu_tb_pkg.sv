@@ -159,6 +159,13 @@ package tmu_tb_pkg;
     end
     if (which < 0)
       return "no regions";
+    foreach (frames[f]) begin
+      logic [39:0] past_end;
+      past_end = line_address - frames[f].payload_end;
+      if (longint'(past_end) < 1024)
+        return $sformatf("%0d bytes past the region %h + %0d, whose last tile ends at byte %h",
+                         best, region_first[which], region_length[which], frames[f].payload_end - 40'd1);
+    end
     return $sformatf("%0d bytes past the region %h + %0d", best, region_first[which], region_length[which]);
   endfunction
 
@@ -173,6 +180,20 @@ package tmu_tb_pkg;
     end
     region_first.push_back(first);
     region_length.push_back(length);
+  endfunction
+
+  // Readable padding runs 320 bytes past the end of the line that holds the
+  // last payload byte, which covers the ten lines a fill may read ahead.
+  function automatic void add_payload_region(logic [39:0] first, logic [39:0] payload_end);
+    logic [39:0] line_end;
+    logic [39:0] region_end;
+    logic [39:0] span;
+    line_end = {payload_end[39:5] + 35'(payload_end[4:0] != 5'd0), 5'd0};
+    region_end = line_end + 40'd320;
+    for (logic [39:0] a = payload_end; a != region_end; a++)
+      memory[a] = 8'($urandom);
+    span = region_end - first;
+    add_region(first, longint'(span));
   endfunction
 
   function automatic void write_word(logic [39:0] address, logic [31:0] value);
@@ -317,14 +338,13 @@ package tmu_tb_pkg;
   endfunction
 
   // Tiles are laid out in raster order from payload_first with random byte
-  // gaps, and 256 bytes of padding follow the last one.
+  // gaps, and readable padding follows the last one.
   function automatic int add_frame(logic [34:0] base, int width_tiles, int height_tiles,
                                    logic [39:0] payload_first, int width_min, int width_max,
                                    int error_pct, int gap_max);
     frame_t      frame;
     logic [39:0] header_first;
     logic [39:0] address;
-    logic [39:0] payload_span;
     int          tiles;
     header_first = {base, 5'b00000};
     tiles = (width_tiles + 1) * (height_tiles + 1);
@@ -351,14 +371,41 @@ package tmu_tb_pkg;
       if (got != expected)
         $fatal(1, "bench encoder and decoder disagree");
     end
-    for (int b = 0; b < 256; b++)
-      memory[address + 40'(b)] = 8'($urandom);
-    payload_span = address - payload_first;
-    add_region(payload_first, longint'(payload_span) + 256);
+    add_payload_region(payload_first, address);
     frame.base          = base;
     frame.width_tiles   = width_tiles;
     frame.height_tiles  = height_tiles;
     frame.payload_first = payload_first;
+    frame.payload_end   = address;
+    frames.push_back(frame);
+    return frames.size() - 1;
+  endfunction
+
+  // One-tile frame whose payload ends exactly at the end of a line.
+  function automatic int add_line_end_frame(logic [34:0] base, logic [39:0] payload_line);
+    frame_t      frame;
+    tile_code_t  code;
+    logic [39:0] header_first;
+    logic [39:0] address;
+    logic [39:0] offset;
+    int          bytes;
+    header_first = {base, 5'b00000};
+    add_region(header_first, 4);
+    code = random_code(0, 8, 0);
+    bytes = 36;
+    for (int sb = 0; sb < subblock_count; sb++)
+      bytes += 2 * ((code.width[sb] > 8) ? 8 : int'(code.width[sb]));
+    address = {payload_line[39:5], 5'd0} + 40'((32 - bytes % 32) % 32);
+    offset = address - header_first;
+    write_word(header_first, offset[31:0]);
+    address += 40'(encode_tile(address, code));
+    if (address[4:0] != 5'd0)
+      $fatal(1, "bench tile does not end on a line boundary");
+    add_payload_region({payload_line[39:5], 5'd0}, address);
+    frame.base          = base;
+    frame.width_tiles   = 0;
+    frame.height_tiles  = 0;
+    frame.payload_first = {payload_line[39:5], 5'd0};
     frame.payload_end   = address;
     frames.push_back(frame);
     return frames.size() - 1;
@@ -373,7 +420,6 @@ package tmu_tb_pkg;
     frame_t      frame;
     logic [39:0] header_first;
     logic [39:0] address;
-    logic [39:0] payload_span;
     header_first = {base, 5'b00000};
     add_region(header_first, 4 * (width_tiles + 1) * (height_tiles + 1));
     address = payload_first;
@@ -384,10 +430,7 @@ package tmu_tb_pkg;
         write_word({tile_key(base, width_tiles, tx, ty), 2'b00}, offset[31:0]);
         address += 40'(encode_tile(address, random_code(0, 8, 0)) + $urandom_range(20));
       end
-    for (int b = 0; b < 256; b++)
-      memory[address + 40'(b)] = 8'($urandom);
-    payload_span = address - payload_first;
-    add_region(payload_first, longint'(payload_span) + 256);
+    add_payload_region(payload_first, address);
     frame.base          = base;
     frame.width_tiles   = width_tiles;
     frame.height_tiles  = height_tiles;
@@ -428,9 +471,7 @@ package tmu_tb_pkg;
     offset = address - header_first;
     code = random_code(0, 8, 0);
     bytes = encode_tile(address, code);
-    for (int b = 0; b < 256; b++)
-      memory[address + 40'(bytes + b)] = 8'($urandom);
-    add_region(address, bytes + 256);
+    add_payload_region(address, address + 40'(bytes));
     write_word({tile_key(frames[frame].base, frames[frame].width_tiles, tx, ty), 2'b00}, offset[31:0]);
     decoded.delete();
   endfunction

@@ -1,0 +1,92 @@
+# Ketou-TMU
+
+Ketou-TMU is the compressed-frame reference sampler of a mobile GPU's texture
+unit. It lets shaders sample video-decoder reference frames that are stored as
+losslessly compressed 16x16 tiles, and returns one bilinear-filtered Y, Cb and
+Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
+1.06 GHz (943 ps) as a top level (`ketou_tmu`) with four hardened slices
+(`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
+the analog team's thermal sensor as a black box.
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size on their designed floorplans. Clock trees, routing, GDS and the
+whole sign-off are open (see Status).
+
+![Placed top level](doc/images/ketou_tmu_placed.png)
+
+The placed top level: slices 0 and 1 above the spine in R0, slices 2 and 3
+below in MX, the header SRAMs at the spine's west end and the sensor with its
+keep-out at the centre (run `top_place_1`).
+
+## Targets and results
+
+Figures come from the runs named in the last column, at commit `COMMIT`
+unless stated. Placement figures use ideal clocks and estimated parasitics,
+and every figure that involves the SRAMs rests on their typical-only models,
+so they are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice WNS_SLICE ps, top WNS_TOP ps (placed) | `slice_place_1`, `top_place_1` |
+| Hold at placement | >= 0 | slice HOLD_SLICE ps, top HOLD_TOP ps | same |
+| Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
+| Hit latency | <= 11 cycles | 9 | bench run `workload` |
+| Cells per slice, as placed | about 24,000 | CELLS_SLICE | `slice_place_1` |
+| Top's own cells, as placed | about 17,000 | CELLS_TOP | `top_place_1` |
+| Slice utilization | 56% start | UTIL_SLICE | `slice_place_1` |
+| SLVT share | <= 32% of cells | slice SLVT_SLICE, top SLVT_TOP | same |
+| Channel between slice columns | <= 10 um | 5.3 um | `top_place_1` |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | not run | open |
+| Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
+
+## Status
+
+Closed:
+- Specification, interface, design review and integration notes in `doc/`.
+- Python reference model with hand-worked cases (`model/`, `tests/`).
+- Full RTL of both levels in `rtl/`, and the self-checking testbench in `tb/`.
+- Sensor LEF, Liberty (SS, TT, FF) and model, SRAM simulation models.
+- Constraints for both levels in both modes (`constraints/`).
+- Flow through synthesis (OpenROAD-flow-scripts), then the project's own
+  floorplan, scan swap, power grid, global and detailed placement stages,
+  each saving a database, with a gate that stops placement on unmatched
+  constraints, unconstrained endpoints, illegal macros and unconnected
+  supplies.
+- Early sign-off (`signoff run --early`) passes at both levels on the placed
+  databases.
+
+Open items are listed in `signoff/pending` with their reasons. The main ones
+are clock trees, routing, GDS, the whole sign-off at both levels, flat timing
+across the hierarchy, the scan shift simulation, coverage and RTL freeze.
+
+## Use
+
+Tools: the installed `signoff` command (the project's sign-off), OpenROAD,
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout and Python 3 with pytest.
+
+| Command | What it does |
+|---|---|
+| `make check` | the test command: model tests, four-state check, both benches, both placements with their checks, early sign-off |
+| `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
+| `make views-slice` | estimated slice LEF and Liberty for the top |
+| `make picture-top` | the placed top's picture |
+| `make -f flow/slice.mk check-slice` | floorplan and scan targets of the placed slice |
+
+`build/` may be a link to a cache folder. Every result is rebuilt from the
+committed files by `make check`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/`, `tests/` | reference model, its cases and the bench vectors |
+| `views/` | sensor views and SRAM simulation models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis settings and the project's stage scripts |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits and pending items |
+| `scripts/` | the project's own checks |
+| `doc/` | specification and integration documents |
+| `runs/` | the run table and records |
