@@ -1,0 +1,32 @@
+===============
+Ketou-TMU Runs
+===============
+
+1 Run table
+===========
+
+Each run that decided something is listed below with the stage it reached.
+Setup and hold slack are at SS with 5% OCV and, before the clock tree, ideal
+clocks. Overflow and DRC count are given once a run reaches routing. Area is
+the standard-cell area without taps and fill. Every figure that involves the
+SRAMs rests on their typical-only models and is an estimate.
+
+==================  =======  ============  ========  =========  =========  ========  =====  ===========
+Run                 Commit   Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
+==================  =======  ============  ========  =========  =========  ========  =====  ===========
+loop_alone          aafda78  synthesis       +329.0        0.0          .         .      .        636.4
+slice_place_1       9fee100  detail place     +13.8        0.0      +10.7         .      .      2,890.7
+top_place_1         9fee100  detail place     -15.7      -61.9      +11.3         .      .      3,885.5
+top_place_2         e613a09  detail place      -0.5       -0.5      +10.6         .      .      3,902.0
+==================  =======  ============  ========  =========  =========  ========  =====  ===========
+
+The records beside this file give the cause and the fix for each run.
+
+==================  ===============================================================
+Record              Subject
+==================  ===============================================================
+loop_alone          the pointer loop synthesized alone before the slice
+slice_place_gate    the placement gate's first run and its failure on spoiled input
+slice_place_1       first slice placement on its designed floorplan
+top_place_1         first top placement, smp_data over its output budget
+==================  ===============================================================

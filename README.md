@@ -16,26 +16,26 @@ whole sign-off are open (see Status).
 
 The placed top level: slices 0 and 1 above the spine in R0, slices 2 and 3
 below in MX, the header SRAMs at the spine's west end and the sensor with its
-keep-out at the centre (run `top_place_1`).
+keep-out at the centre (run `top_place_2`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit `COMMIT`
+Figures come from the runs named in the last column, at commit `e613a09`
 unless stated. Placement figures use ideal clocks and estimated parasitics,
 and every figure that involves the SRAMs rests on their typical-only models,
 so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice WNS_SLICE ps, top WNS_TOP ps (placed) | `slice_place_1`, `top_place_1` |
-| Hold at placement | >= 0 | slice HOLD_SLICE ps, top HOLD_TOP ps | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +13.8 ps, top -0.5 ps (placed) | `slice_place_1`, `top_place_2` |
+| Hold at placement | >= 0 | slice +10.7 ps, top +10.6 ps | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
-| Cells per slice, as placed | about 24,000 | CELLS_SLICE | `slice_place_1` |
-| Top's own cells, as placed | about 17,000 | CELLS_TOP | `top_place_1` |
-| Slice utilization | 56% start | UTIL_SLICE | `slice_place_1` |
-| SLVT share | <= 32% of cells | slice SLVT_SLICE, top SLVT_TOP | same |
-| Channel between slice columns | <= 10 um | 5.3 um | `top_place_1` |
+| Cells per slice, as placed | about 24,000 | 19,720 | `slice_place_1` |
+| Top's own cells, as placed | about 17,000 | 24,846 (over, see `top_place_1`) | `top_place_2` |
+| Slice utilization | 56% start | 55.8% | `slice_place_1` |
+| SLVT share | <= 32% of cells | slice 17.9%, top 7.8% | same |
+| Channel between slice columns | <= 10 um | 5.3 um | `top_place_2` |
 | Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | not run | open |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
