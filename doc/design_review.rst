@@ -117,9 +117,9 @@ R15   The toggle and the reset status of one    high      Each side synchronizes
 
 .. |bench-fills|          replace:: bench run test=fills
 .. |bench-random|         replace:: bench run test=random
-.. |bench-edges|          replace:: bench run test=edges
-.. |bench-apb|            replace:: bench run test=apb
-.. |bench-resets|         replace:: bench run test=resets
+.. |bench-edges|          replace:: bench run test=footprint
+.. |bench-apb|            replace:: bench runs test=registers and test=sensor
+.. |bench-resets|         replace:: bench runs test=core_reset and test=apb_reset
 .. |model-bilinear-half|  replace:: model case bilinear_half
 .. |model-nearest|        replace:: model case nearest_three_quarters
 .. |model-clamp-edges|    replace:: model case clamp_edges
@@ -129,9 +129,9 @@ R15   The toggle and the reset status of one    high      Each side synchronizes
 .. |model-error-lookup|   replace:: model case error_lookup
 .. |model-width-twelve|   replace:: model case decode_width_twelve
 .. |model-key-collision|  replace:: model case key_collision
-.. |run-four-state|       replace:: run four_state
-.. |run-slice-synth|      replace:: run slice_synth
-.. |run-slice-place|      replace:: run slice_place
-.. |run-top-place|        replace:: run top_place
-.. |run-flat-timing|      replace:: run flat_timing
-.. |run-top-signoff|      replace:: run top_signoff
+.. |run-four-state|       replace:: the four-state check (scripts/four_state.sh)
+.. |run-slice-synth|      replace:: run slice_place_1 (synthesis)
+.. |run-slice-place|      replace:: run slice_place_1
+.. |run-top-place|        replace:: run top_place_2
+.. |run-flat-timing|      replace:: flat timing across the hierarchy (not run yet)
+.. |run-top-signoff|      replace:: the top's sign-off ir item (not run yet)

@@ -261,7 +261,12 @@ a line of a finished fill             Dropped by the top and not sent to the sli
 
 an APB access during a core reset     Completes with ``apb_pslverr`` 1, read data 0 and
                                       no effect, whether the access started before the
-                                      reset or during it.
+                                      reset or during it. An access that the core had
+                                      already performed when ``rst_n`` fell can still
+                                      complete without error if its acknowledge is
+                                      already crossing into ``pclk``, up to 40 ns after
+                                      ``rst_n`` falls. Its effect is then lost in the
+                                      reset like any other register state.
 
 an APB reset during an access         The core performs the access or drops it (order
                                       free). No register changes without a bus write.
