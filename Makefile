@@ -29,20 +29,20 @@ four-state:
 	bash scripts/four_state.sh
 
 bench-top:
-	signoff run signoff/ketou_tmu.toml --only lock,design,bench
+	signoff run signoff/ketou_tmu.toml -j 4 --only lock,design,bench,coverage,mutants,goals --out build/signoff/ketou_tmu.function
 
 bench-slice:
-	signoff run signoff/tmu_slice.toml --only lock,design,bench
+	signoff run signoff/tmu_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/tmu_slice.function
 
 # ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------
 
 early-slice: place-slice
-	signoff run signoff/tmu_slice.toml --early build/tmu_slice/3_2_detail_place.odb
+	signoff run signoff/tmu_slice.toml -j 4 --early build/tmu_slice/3_2_detail_place.odb
 
 early-top: place-top
-	signoff run signoff/ketou_tmu.toml --early build/ketou_tmu/placed.odb
+	signoff run signoff/ketou_tmu.toml -j 4 --early build/ketou_tmu/placed.odb
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -67,11 +67,13 @@ picture-top: place-top
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CHECKS := model-test four-state bench-top bench-slice place-slice check-slice \
-          early-slice views-slice place-top check-top early-top
+# Three lanes run side by side: function checks of each level, and the flow.
+CHECK_LANES := model-test,four-state,bench-top \
+               bench-slice \
+               place-slice,check-slice,early-slice,views-slice,place-top,check-top,early-top
 
 check:
-	bash scripts/run_checks.sh $(CHECKS)
+	bash scripts/run_checks.sh $(CHECK_LANES)
 
 ci:
 	bash .ci/run
