@@ -112,23 +112,23 @@ reason = "asserted asynchronously and released through a two-stage synchronizer 
 # status, so a reset is never read as a request or an acknowledge.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.request_toggle", "u_apb_bridge.ack_toggle"]
+from   = ["u_apb_bridge_pclk.request_toggle", "u_apb_bridge_clk.ack_toggle"]
 stages = 3
 reason = "APB toggle handshake between pclk and clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.apb_reset_status", "u_apb_bridge.core_reset_status"]
+from   = ["u_apb_reset.stage2", "u_core_reset.stage2"]
 reason = "each side of the bridge clears its handshake while the other domain is in reset"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+from   = ["u_apb_bridge_pclk.request_addr", "u_apb_bridge_pclk.request_write", "u_apb_bridge_pclk.request_wdata"]
 reason = "address, direction and write data are held in pclk from the request toggle until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_bridge.held_read_data", "u_apb_bridge.held_error"]
+from   = ["u_apb_bridge_clk.core_rdata", "u_apb_bridge_clk.core_error"]
 reason = "read data and error are held in clk from the acknowledge toggle until the next request"
 
 [[crossing]]
