@@ -44,20 +44,32 @@ so they are estimates.
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
 - Python reference model with hand-worked cases (`model/`, `tests/`).
-- Full RTL of both levels in `rtl/`, and the self-checking testbench in `tb/`.
+- Full RTL of both levels in `rtl/`, at full size: four slices and all 34
+  SRAMs from the first synthesis.
+- Self-checking testbench in `tb/`: eleven runs pass on the RTL at both levels,
+  with 1.000 samples per cycle and a hit latency of 9 cycles. Coverage passes
+  at both levels.
+- Four-state reset check (`scripts/four_state.sh`).
 - Sensor LEF, Liberty (SS, TT, FF) and model, SRAM simulation models.
 - Constraints for both levels in both modes (`constraints/`).
 - Flow through synthesis (OpenROAD-flow-scripts), then the project's own
-  floorplan, scan swap, power grid, global and detailed placement stages,
-  each saving a database, with a gate that stops placement on unmatched
+  floorplan, scan swap and stitch, power grid, global and detailed placement
+  stages, each saving a database. A gate stops placement on unmatched
   constraints, unconstrained endpoints, illegal macros and unconnected
-  supplies.
+  supplies (run `slice_place_gate`).
 - Early sign-off (`signoff run --early`) passes at both levels on the placed
-  databases.
+  databases, and both floorplan checks pass.
+- `make check` passes in a clean clone in about 9 minutes on 15 cores.
 
-Open items are listed in `signoff/pending` with their reasons. The main ones
-are clock trees, routing, GDS, the whole sign-off at both levels, flat timing
-across the hierarchy, the scan shift simulation, coverage and RTL freeze.
+Open:
+- Mutants: 24 of 30 caught at the top and 23 of 30 at the slice, against 26
+  (control logic passes at both). Better tests are being written.
+- The top's own cell count (24,846 placed) is over its planned 17,000; the
+  slice (19,720) is under its planned 24,000.
+- Clock trees, routing, GDS, the whole sign-off at both levels, flat timing
+  across the hierarchy, the scan shift simulation and RTL freeze.
+
+Every open sign-off check is listed in `signoff/pending` with its reason.
 
 ## Use
 
