@@ -87,4 +87,38 @@ module apb_master
     apb_pwdata <= $urandom;
   endtask
 
+  // Another target's transfer on the shared bus raises PENABLE while this
+  // unit's PSEL stays low. Counts the cycles with PREADY high until 16 cycles
+  // after the transfer.
+  task automatic foreign_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                input int wait_states, output int responses);
+    responses = 0;
+    @(posedge pclk);
+    if (!presetn)
+      return;
+
+    // Setup phase
+    apb_paddr  <= address;
+    apb_pwrite <= write;
+    apb_pwdata <= write ? write_data : $urandom;
+    select     <= 1'b0;
+    enable     <= 1'b0;
+    @(posedge pclk);
+    responses += int'(apb_pready);
+
+    // Access phase
+    enable <= 1'b1;
+    repeat (wait_states + 1) begin
+      @(posedge pclk);
+      responses += int'(apb_pready);
+    end
+    enable <= 1'b0;
+    apb_paddr <= 12'($urandom);
+    apb_pwdata <= $urandom;
+    repeat (16) begin
+      @(posedge pclk);
+      responses += int'(apb_pready);
+    end
+  endtask
+
 endmodule

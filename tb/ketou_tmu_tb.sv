@@ -131,6 +131,7 @@ module ketou_tmu_tb;
     .held      (core_held),
     .armed     (core_armed),
     .edges_out (core_edges),
+    .settle_ps (clk_low_ps / 4),
     .req_valid (req_valid),
     .req_ready (req_ready),
     .req_data  (req_data)
@@ -478,6 +479,54 @@ module ketou_tmu_tb;
     $display("FIGURE %s %0.1f", name, average);
   endtask
 
+  // Tile of a slice by its place in fill order
+  function automatic logic [95:0] slot_request(int frame, int slice, int index);
+    return tile_request(frame, 2 * (index % 4) + slice % 2, 2 * (index / 4) + slice / 2);
+  endfunction
+
+  // Sixteen tiles in every slice, even numbers from one frame and odd from another
+  task automatic sample_slots(input int even_frame, input int odd_frame, input bit filling);
+    longint fills_before;
+    longint misses_before;
+    fills_before = model_fills;
+    misses_before = model_misses;
+    for (int index = 0; index < 16; index++)
+      for (int slice = 0; slice < 4; slice++)
+        stimulus.push_back(slot_request((index % 2 == 0) ? even_frame : odd_frame, slice, index));
+    wait_idle();
+    if (filling && model_fills - fills_before != 64)
+      fail($sformatf("%0d fills for 64 new tiles in the tag model", model_fills - fills_before));
+    if (!filling && model_misses != misses_before)
+      fail("tiles filled in the previous pass missed in the tag model");
+  endtask
+
+  task automatic error_slots();
+    int erroneous_a;
+    int erroneous_b;
+    int clean_a;
+    int clean_b;
+    int rounds [4][2];
+    erroneous_a = new_frame(7, 7, 0, 8, 100);
+    erroneous_b = new_frame(7, 7, 0, 8, 100);
+    clean_a     = new_frame(7, 7, 0, 8, 0);
+    clean_b     = new_frame(7, 7, 0, 8, 0);
+    for (int t = 0; t < 128; t++) begin
+      tile_t tile;
+      tile = fetch_tile(frames[(t < 64) ? erroneous_a : erroneous_b].base, 7, t % 8, (t % 64) / 8);
+      if (!tile.err)
+        fail($sformatf("bench tile %0d of an erroneous frame has no error", t));
+    end
+
+    // Every slot of every slice takes an error bit of each value in turn
+    rounds = '{'{erroneous_a, erroneous_a}, '{clean_a, erroneous_b}, '{erroneous_a, clean_a}, '{clean_b, clean_b}};
+    foreach (rounds[r]) begin
+      sample_slots(rounds[r][0], rounds[r][1], 1);
+      sample_slots(rounds[r][0], rounds[r][1], 0);
+      reg_write(REG_STATUS, 32'h1);
+    end
+    check_registers("after the error bits of every slot");
+  endtask
+
   task automatic test_fills();
     int  wide8;
     int  wide4;
@@ -530,6 +579,10 @@ module ketou_tmu_tb;
     set_latency(1, 30);
     wait_idle();
     check_registers("after back-to-back short fills");
+
+    // Error bit of every tag slot
+    set_latency(1, 8);
+    error_slots();
 
     // Latency sweep
     mixed = new_frame(9, 7, 0, 8, 0);
@@ -879,6 +932,21 @@ module ketou_tmu_tb;
       expect_unmapped(REGISTERS[i] | 12'h2, 1);
     end
     check_registers("after unaligned accesses");
+
+    // Transfers to another target on the shared bus
+    for (int k = 0; k < 12; k++) begin
+      logic [11:0] targets [5] = '{REG_THROTTLE, REG_SENSOR_TRIM, REG_REQ_COUNT, REG_CTRL, REG_STATUS};
+      logic [11:0] address;
+      bit          write;
+      int          responses;
+      address = targets[k % 5];
+      write = (k % 4) != 3;
+      u_apb.foreign_access(write, address, (address == REG_CTRL) ? 32'h1 : $urandom, k % 3, responses);
+      if (responses != 0)
+        fail($sformatf("PREADY high for %0d cycles around another target's %s of %h", responses,
+                       write ? "write" : "read", address));
+      check_registers($sformatf("after another target's transfer to %h", address));
+    end
   endtask
 
   // ==========================================================================
@@ -898,6 +966,7 @@ module ketou_tmu_tb;
     int          frame;
     real         rate;
     int          temperatures [5] = '{0, 5, 300, 900, 1023};
+    int          spacings [7] = '{2, 4, 7, 100, 200, 255, 1};
     int          trims [5] = '{0, 1, 128, 200, 255};
 
     // Code follows temperature and trim
@@ -958,6 +1027,29 @@ module ketou_tmu_tb;
       reg_write(REG_STATUS, 32'h4);
       check_registers("after clearing ALARM_SEEN");
     end
+
+    // Exact issue spacing under the alarm
+    thermal_sensor_env::alarm = 1'b1;
+    model_alarm_seen = 1;
+    smp_stall_pct = 0;
+    req_gap_pct = 0;
+    repeat (10) @(posedge clk);
+    foreach (spacings[i]) begin
+      reg_write(REG_THROTTLE, 32'(spacings[i]));
+      sample_cycles.delete();
+      spacing_enable = 1;
+      for (int k = 0; k < 8; k++)
+        stimulus.push_back(tile_request(frame, $urandom_range(3), $urandom_range(3)));
+      wait_idle(20);
+      spacing_enable = 0;
+      if (sample_cycles.size() != 8)
+        fail($sformatf("%0d samples recorded at THROTTLE %0d, expected 8", sample_cycles.size(), spacings[i]));
+      for (int k = 1; k < sample_cycles.size(); k++)
+        if (sample_cycles[k] - sample_cycles[k - 1] != longint'(spacings[i]))
+          fail($sformatf("samples %0d cycles apart at THROTTLE %0d under the alarm",
+                         sample_cycles[k] - sample_cycles[k - 1], spacings[i]));
+    end
+    check_registers("after the spacing check");
 
     // Misses under the alarm
     thermal_sensor_env::alarm = 1'b1;

@@ -68,6 +68,8 @@ module sample_checker
           if (latency > latency_max)
             latency_max = latency;
           last_sample_cycle = cycle;
+          if (spacing_enable)
+            sample_cycles.push_back(cycle);
         end
       end
 

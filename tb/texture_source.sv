@@ -11,6 +11,7 @@ module texture_source
   input  logic        held,
   input  logic        armed,
   input  int          edges_out,
+  input  int          settle_ps,
   output logic        req_valid,
   input  logic        req_ready,
   output logic [95:0] req_data
@@ -19,6 +20,7 @@ module texture_source
   logic        drive_valid = 1'b0;
   logic        probe_valid = 1'b0;
   logic [95:0] current     = '0;
+  logic [95:0] settled     = '0;
 
   // The pipeline drops its transfer as soon as the reset is asserted.
   assign req_valid = rst_n ? drive_valid : probe_valid;
@@ -62,7 +64,7 @@ module texture_source
       source_holding = 0;
       drive_valid <= 1'b0;
       probe_valid <= held && probe_in_reset && ($urandom_range(1) == 1);
-      req_data <= junk();
+      settled = junk();
     end else begin
       probe_valid <= 1'b0;
       if (!source_holding && stimulus.size() > 0 && $urandom_range(99) >= req_gap_pct) begin
@@ -70,8 +72,17 @@ module texture_source
         source_holding = 1;
       end
       drive_valid <= source_holding;
-      req_data <= source_holding ? current : junk();
+      settled = source_holding ? current : junk();
     end
+    req_data <= junk();
+  end
+
+  // req_data carries junk through the high phase and settles only after the
+  // falling edge, as it would behind upstream logic, so a capture away from
+  // the rising edge reads junk.
+  always @(negedge clk) begin
+    #(settle_ps * 1ps);
+    req_data = settled;
   end
 
 endmodule

@@ -90,6 +90,10 @@ package tmu_tb_pkg;
   longint last_accept_cycle = -1;
   longint last_sample_cycle = -1;
 
+  // sample handshake cycles for the throttle check
+  bit     spacing_enable    = 0;
+  longint sample_cycles [$];
+
   // L2 read trace for fill timing
   bit     trace_enable      = 0;
   trace_t read_trace [$];
