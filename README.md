@@ -48,7 +48,8 @@ Closed:
   SRAMs from the first synthesis.
 - Self-checking testbench in `tb/`: eleven runs pass on the RTL at both levels,
   with 1.000 samples per cycle and a hit latency of 9 cycles. Coverage passes
-  at both levels.
+  at both levels. Mutation testing catches 28 of 30 at both levels, against
+  26 (run `mutants_1`), with the slice's own bench at its ports.
 - Four-state reset check (`scripts/four_state.sh`).
 - Sensor LEF, Liberty (SS, TT, FF) and model, SRAM simulation models.
 - Constraints for both levels in both modes (`constraints/`).
@@ -62,8 +63,6 @@ Closed:
 - `make check` passes in a clean clone in about 9 minutes on 15 cores.
 
 Open:
-- Mutants: 24 of 30 caught at the top and 23 of 30 at the slice, against 26
-  (control logic passes at both). Better tests are being written.
 - The top's own cell count (24,846 placed) is over its planned 17,000; the
   slice (19,720) is under its planned 24,000.
 - Clock trees, routing, GDS, the whole sign-off at both levels, flat timing
