@@ -32,17 +32,21 @@ is ``s[1]``. A footprint spans at most two adjacent tile columns and two adjacen
 tile rows, so it needs at most one tile from each slice. A slice does
 not know its index, and one abstract serves all four copies.
 
-The planned size, which the first runs will replace with measured figures, is
-given in the next table.
+The size is given in the next table, planned against placed (runs
+slice_place_1 and top_place_2, before the clock tree and hold repair).
 
-=========================  ===============  =========================================
-Item                       Planned          Basis
-=========================  ===============  =========================================
-cells per slice, placed    24,000           the Ketou-TMU requirements, section 3
-top's own cells, placed    17,000           the Ketou-TMU requirements, section 3
-unit, placed               113,000          four slices and the top
-SRAMs                      34               8 per slice and 2 in the top
-=========================  ===============  =========================================
+=========================  ========  ========  =====================================
+Item                       Planned   Placed    Basis of the plan
+=========================  ========  ========  =====================================
+cells per slice            24,000    19,720    the Ketou-TMU requirements, section 3
+top's own cells            17,000    24,846    the Ketou-TMU requirements, section 3
+unit                       113,000   103,726   four slices and the top
+SRAMs                      34        34        8 per slice and 2 in the top
+=========================  ========  ========  =====================================
+
+The slice is below its plan with ``DECODE_WIDTH`` at the top of its range, and
+the top is above it, mostly in the three bilinear filters (about 8,600 cells at
+synthesis). No logic is added or removed to meet either figure.
 
 2 Function
 ==========
@@ -338,21 +342,25 @@ slice pins are on the slice's south edge, which faces the spine in both
 orientations. The two columns are separated by a plain channel of 5 um, within
 the 10 um limit.
 
-The planned sizes are derived in the table below.
+The sizes are derived in the table below, first as planned and then from the
+first synthesis (run slice_place_1), which the flow uses.
 
-=====================  ==========================================  ===============
-Quantity               Derivation                                  Planned
-=====================  ==========================================  ===============
-slice SRAM area        4 x (8.36 x 42.0) + 4 x (8.36 x 28.0) um2   2,341 um2
-slice cell area        24,000 cells x 0.145 um2                    3,480 um2
-slice core             (3,480 + 2,341) / 0.56                      10,395 um2
-slice outline          118 x 88 um                                 10,384 um2
-spine height           42 um header SRAM + 2 x 4 um                50 um
-die width              2 x 118 + 5 + 2 x 1 um edge                 243 um
-die height             2 x 88 + 50 + 2 x 1 um edge                 228 um
-=====================  ==========================================  ===============
+=====================  ==========================================  ==========  ==========
+Quantity               Derivation                                  Planned     Built
+=====================  ==========================================  ==========  ==========
+slice SRAM area        4 x (8.36 x 42.0) + 4 x (8.36 x 28.0) um2   2,341 um2   2,341 um2
+slice cell area        cells at synthesis plus the scan swap       3,480 um2   2,892 um2
+slice core             (cell area + 2,341) / 0.56                  10,395 um2  9,369 um2
+slice core outline     at the planned aspect ratio                 118 x 88    111.9 x 83.7
+slice die              core and a 1 um edge                        .           114.1 x 85.9
+spine height           42 um header SRAM + 2 x 4 um                50 um       50.2 um
+die width              2 x slice + 5 um channel + edges            243 um      235.4 um
+die height             2 x slice + spine + edges                   228 um      223.6 um
+=====================  ==========================================  ==========  ==========
 
-The slice core uses the cell area of the scan-ready netlist. In each slice the
+The slice core uses the cell area of the scan-ready netlist, which is the
+synthesized area (2,618 um2) plus the growth from swapping every flip-flop to
+its scan twin (273 um2). In each slice the
 eight SRAMs stand along the north edge in four mirrored pairs whose pin edges
 face each other across a logic channel, which leaves room for hold buffers at
 their pins. The 42 um luma SRAMs leave a 46 um band above the south edge for
@@ -529,7 +537,8 @@ shift mode, with ``clk`` at 10 ns, the 8 cycles (80 ns) bind.
 14 Status of figures
 ====================
 
-No run has been recorded yet. The cell counts, areas, power and latency in
-this document are planned, and each will be replaced by its measured figure
-and the run that made it. Figures that rest on the fake SRAMs, or on the slice's
+Cell counts, areas and the floorplan are measured at placement (runs
+slice_place_1 and top_place_2), and the hit latency and throughput by the
+bench's workload run. Power, IR drop and routed timing are not measured yet,
+and those figures here are planned. Figures that rest on the fake SRAMs, or on the slice's
 abstract and estimated views, are estimates.
