@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check model-test four-state bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check model-test four-state scan-shift flat-timing bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -27,6 +27,17 @@ model-test:
 
 four-state:
 	bash scripts/four_state.sh
+
+# Both read the final databases and the whole sign-off runs' netlists and
+# parasitics, so they follow make signoff rather than CI.
+scan-shift:
+	bash scripts/scan_shift.sh
+
+scan-shift-placed: place-slice place-top
+	bash scripts/scan_shift.sh --slice-odb build/tmu_slice/3_2_detail_place.odb --top-odb build/ketou_tmu/placed.odb
+
+flat-timing:
+	bash scripts/flat_timing.sh
 
 bench-top:
 	signoff run signoff/ketou_tmu.toml -j 4 --only lock,design,bench,coverage,mutants,goals --out build/signoff/ketou_tmu.function

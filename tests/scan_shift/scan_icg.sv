@@ -1,0 +1,21 @@
+// ============================================================================
+// scan_icg.sv
+// Latch-based clock gate model for ASAP7 ICG cells
+// ============================================================================
+
+module scan_icg (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
