@@ -81,7 +81,7 @@ picture-top: place-top
 # Three lanes run side by side: function checks of each level, and the flow.
 CHECK_LANES := model-test,four-state,bench-top \
                bench-slice \
-               place-slice,check-slice,early-slice,views-slice,place-top,check-top,early-top
+               place-slice,check-slice,early-slice,views-slice,place-top,check-top,early-top,scan-shift-placed
 
 check:
 	bash scripts/run_checks.sh $(CHECK_LANES)
