@@ -29,4 +29,6 @@ loop_alone          the pointer loop synthesized alone before the slice
 slice_place_gate    the placement gate's first run and its failure on spoiled input
 slice_place_1       first slice placement on its designed floorplan
 top_place_1         first top placement, smp_data over its output budget
+mutants_1           mutation testing at both levels and the tests it called for
+scan_shift_placed   shift simulation through every chain of both placed levels
 ==================  ===============================================================
