@@ -84,3 +84,43 @@ place-top: $(TOP_BUILD)/placed.odb
 
 check-top: $(TOP_BUILD)/placed.odb
 	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+
+# The late stages load the SS and FF views together.
+TOP_LATE := $(TOP_DIR)/flow/top/corners.tcl $(TOP_DIR)/constraints/ketou_tmu.func.sdc \
+            $(wildcard $(TOP_DIR)/flow/common/*.tcl) \
+            $(wildcard $(TOP_SLICE_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_VIEWS)/tmu_slice_FF.lib)
+
+.PHONY: cts-top route-top final-top final-picture-top
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_DIR)/flow/top/cts.tcl $(TOP_LATE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/cts.log flow/top/cts.tcl
+
+cts-top: $(TOP_BUILD)/cts.odb
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/flow/top/route.tcl $(TOP_LATE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/top/route.tcl
+
+route-top: $(TOP_BUILD)/routed.odb
+
+# The slices' GDS is merged into the top's, so the final layout waits for it.
+TOP_SLICE_GDS := $(TOP_DIR)/build/tmu_slice/final.gds
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/routed.odb $(TOP_DIR)/flow/top/finish.tcl $(TOP_LATE) $(TOP_SLICE_GDS)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/finish.log flow/top/finish.tcl
+
+final-top: $(TOP_BUILD)/final.gds
+
+TOP_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+TOP_PICTURE_LEFS := $(TOP_KIT_LEF)/asap7_tech_1x_201209.lef \
+                    $(foreach vt,L R SL,$(TOP_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(TOP_KIT_LEF)/fakeram7_256x32.lef \
+                    $(TOP_SENSOR_VIEWS)/thermal_sensor.lef \
+                    $(TOP_SLICE_VIEWS)/tmu_slice.lef
+
+final-picture-top: $(TOP_BUILD)/final.odb
+	klayout -zz -r $(TOP_DIR)/scripts/layout_picture.py -rd design=$(TOP_BUILD)/final.def \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd png=$(TOP_BUILD)/final.png

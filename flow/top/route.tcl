@@ -1,0 +1,98 @@
+# ============================================================================
+# route.tcl
+# Global route, repair and detailed route
+# ============================================================================
+
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/cts.odb
+kit_set_dont_use
+kit_set_rc
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/ketou_tmu.func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# scan_en and test_mode are held by case analysis in this mode, so no repair
+# so far has buffered them, and scan_en alone drives 4,700 pins. Both are
+# freed for one electrical repair, which the shift mode needs.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7 and the clock on M4 to M7. M8 and M9 carry
+# power alone. The sensor's M1 to M5 keep-out is an obstruction in the
+# floorplan, so the buses around it climb to M6 and M7. Those two keep more
+# of their tracks, since the platform's 25% cut left M6 overflowing beside
+# the sensor while M7 stood at 3% use.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+global_route -congestion_iterations 30 \
+  -congestion_report_file $build_dir/congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_stage "global route, before repair" $build_dir/global_route_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+repair_timing -setup -setup_margin 0
+repair_hold 5 -global_routing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage "global route" $build_dir/global_route_timing.rpt
+report_cell_summary "global route"
+
+repair_antennas
+check_antennas
+
+global_connect
+write_db $build_dir/global_route.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $build_dir/route_drc.rpt \
+  -droute_end_iter 64 \
+  -save_guide_updates \
+  -verbose 1
+
+check_antennas
+write_db $build_dir/routed.odb
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_stage "detailed route" $build_dir/route_timing.rpt
+report_cell_summary "detailed route"
