@@ -33,8 +33,8 @@ four-state:
 scan-shift:
 	bash scripts/scan_shift.sh
 
-scan-shift-placed: place-slice place-top
-	bash scripts/scan_shift.sh --slice-odb build/tmu_slice/3_2_detail_place.odb --top-odb build/ketou_tmu/placed.odb
+scan-shift-placed: place-slice place-top-check
+	bash scripts/scan_shift.sh --slice-odb build/tmu_slice/3_2_detail_place.odb --top-odb build/ketou_tmu_check/placed.odb
 
 flat-timing:
 	bash scripts/flat_timing.sh
@@ -52,8 +52,15 @@ bench-slice:
 early-slice: place-slice
 	signoff run signoff/tmu_slice.toml -j 4 --early build/tmu_slice/3_2_detail_place.odb
 
-early-top: place-top
-	signoff run signoff/ketou_tmu.toml -j 4 --early build/ketou_tmu/placed.odb
+# The check run places the top in a folder of its own, with the placed
+# slice's estimated views, so that it never waits for the slice's routing.
+CHECK_TOP := TOP_BUILD=$(CURDIR)/build/ketou_tmu_check TOP_SLICE_VIEWS=$(CURDIR)/build/tmu_slice/views_placed
+
+place-top-check: views-slice-placed
+	$(MAKE) --no-print-directory -f flow/top.mk place-top check-top $(CHECK_TOP)
+
+early-top: place-top-check
+	signoff run signoff/ketou_tmu.toml -j 4 --early build/ketou_tmu_check/placed.odb
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -81,7 +88,7 @@ picture-top: place-top
 # Three lanes run side by side: function checks of each level, and the flow.
 CHECK_LANES := model-test,four-state,bench-top \
                bench-slice \
-               place-slice,check-slice,early-slice,views-slice,place-top,check-top,early-top,scan-shift-placed
+               place-slice,check-slice,early-slice,views-slice-placed,place-top-check,early-top,scan-shift-placed
 
 check:
 	bash scripts/run_checks.sh $(CHECK_LANES)

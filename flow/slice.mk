@@ -1,6 +1,6 @@
 # ============================================================================
 # slice.mk
-# tmu_slice build targets through placement
+# tmu_slice build targets from synthesis to GDS
 # ============================================================================
 
 SLICE_BUILD     := build/tmu_slice
@@ -24,7 +24,7 @@ SLICE_OPENROAD   = env SLICE_BUILD=$(abspath $(SLICE_BUILD)) \
 
 SLICE_TIME       = /usr/bin/time -f "%e s elapsed, %M kB peak"
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice check-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice picture-slice views-slice check-slice
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -67,7 +67,62 @@ $(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_BUILD)/3_1_global_place.odb flow/sl
 	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/3_2_detail_place.log flow/slice/detail_place.tcl
 
 # ----------------------------------------------------------------------------
-# Estimated views for the top
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts-slice: $(SLICE_BUILD)/4_cts.odb
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/cts.tcl constraints/tmu_slice.func.sdc
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_cts.log flow/slice/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route-slice: $(SLICE_BUILD)/5_route.odb
+
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb flow/slice/route.tcl constraints/tmu_slice.func.sdc
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_route.log flow/slice/route.tcl
+
+# ----------------------------------------------------------------------------
+# ECO on the routed slice
+# ----------------------------------------------------------------------------
+
+eco-slice: $(SLICE_BUILD)/5_eco.odb
+
+$(SLICE_BUILD)/5_route.spef: $(SLICE_BUILD)/5_route.odb
+	echo 'read_db $(SLICE_BUILD)/5_route.odb; define_process_corner -ext_model_index 0 X; \
+	  extract_parasitics -ext_model_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules; write_spef $@' \
+	  | openroad -no_init -no_splash -exit -threads $(SLICE_THREADS) > $(SLICE_BUILD)/logs/5_3_extract.log 2>&1
+
+$(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/5_route.spef flow/slice/eco.tcl constraints/tmu_slice.func.sdc
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_3_eco.log flow/slice/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+
+final-slice: $(SLICE_BUILD)/final.gds
+
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds &: $(SLICE_BUILD)/5_eco.odb flow/slice/finish.tcl
+	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/6_finish.log flow/slice/finish.tcl
+
+SLICE_KIT_LEF      := $(FLOW_HOME)/platforms/asap7/lef
+SLICE_PICTURE_LEFS := $(SLICE_KIT_LEF)/asap7_tech_1x_201209.lef \
+                      $(SLICE_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $(SLICE_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                      $(SLICE_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                      $(SLICE_KIT_LEF)/fakeram7_256x32.lef \
+                      $(SLICE_KIT_LEF)/fakeregfile_64x64.lef
+
+picture-slice: $(SLICE_BUILD)/final.png
+
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd design=$(SLICE_BUILD)/final.def \
+	  -rd lefs="$(SLICE_PICTURE_LEFS)" -rd png=$@
+
+# ----------------------------------------------------------------------------
+# Views of the routed slice for the top
 # ----------------------------------------------------------------------------
 
 # Each corner is written in a session of its own, since with several corners
@@ -76,13 +131,29 @@ SLICE_CORNERS := SS TT FF
 
 views-slice: $(SLICE_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEW_DIR)/tmu_slice_$(corner).lib)
 
-$(SLICE_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/abstract.tcl
+$(SLICE_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/final.odb flow/slice/abstract.tcl
 	mkdir -p $(SLICE_VIEW_DIR)
-	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_abstract.log flow/slice/abstract.tcl
+	env SLICE_VIEW_DIR=$(abspath $(SLICE_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_abstract.log flow/slice/abstract.tcl
 
-$(SLICE_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
+$(SLICE_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
 	mkdir -p $(SLICE_VIEW_DIR)
-	env SLICE_CORNER=$* $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_timing_model_$*.log flow/slice/timing_model.tcl
+	env SLICE_CORNER=$* SLICE_VIEW_DIR=$(abspath $(SLICE_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_timing_model_$*.log flow/slice/timing_model.tcl
+
+# Estimated views of the placed slice, which the check run places the top with
+# so that it does not wait for the slice's routing.
+SLICE_PLACED_VIEW_DIR := $(SLICE_BUILD)/views_placed
+
+.PHONY: views-slice-placed
+
+views-slice-placed: $(SLICE_PLACED_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_PLACED_VIEW_DIR)/tmu_slice_$(corner).lib)
+
+$(SLICE_PLACED_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/abstract.tcl
+	mkdir -p $(SLICE_PLACED_VIEW_DIR)
+	env SLICE_VIEW_STAGE=placed SLICE_VIEW_DIR=$(abspath $(SLICE_PLACED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_abstract_placed.log flow/slice/abstract.tcl
+
+$(SLICE_PLACED_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
+	mkdir -p $(SLICE_PLACED_VIEW_DIR)
+	env SLICE_VIEW_STAGE=placed SLICE_CORNER=$* SLICE_VIEW_DIR=$(abspath $(SLICE_PLACED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_timing_model_placed_$*.log flow/slice/timing_model.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan check

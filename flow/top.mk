@@ -4,7 +4,7 @@
 # ============================================================================
 
 TOP_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_BUILD   := $(TOP_DIR)/build/ketou_tmu
+TOP_BUILD   ?= $(TOP_DIR)/build/ketou_tmu
 TOP_CONFIG  := $(TOP_DIR)/flow/top/config.mk
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/ketou_tmu/base
 
@@ -21,6 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DONT_USE_CELLS="$(TOP_DONT_USE)" \
             SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
             SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) \
+            WORK_HOME=$(TOP_BUILD)/orfs \
             NUM_CORES=4
 
 TOP_TIME     = /usr/bin/time -f "%e s elapsed, %M kB peak"

@@ -1,12 +1,16 @@
 # ============================================================================
 # abstract.tcl
-# Abstract LEF and pin table of the placed slice
+# Abstract LEF and pin table of the routed slice
 # ============================================================================
 
-read_db $::env(SLICE_BUILD)/3_2_detail_place.odb
+# The routed slice gives the hand-off views, and the placed one the estimated
+# views that the check run places the top with.
+set stage [expr {[info exists ::env(SLICE_VIEW_STAGE)] ? $::env(SLICE_VIEW_STAGE) : "final"}]
+set database [dict get {final final.odb placed 3_2_detail_place.odb} $stage]
+read_db $::env(SLICE_BUILD)/$database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set views $::env(SLICE_BUILD)/views
+set views $::env(SLICE_VIEW_DIR)
 
 write_abstract_lef -bloat_occupied_layers $views/tmu_slice.lef
 

@@ -1,19 +1,36 @@
 # ============================================================================
 # timing_model.tcl
-# Estimated Liberty view of the placed slice, one corner
+# Liberty view of the routed slice, one corner
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/common/kit.tcl
 
 set corner $::env(SLICE_CORNER)
+set stage [expr {[info exists ::env(SLICE_VIEW_STAGE)] ? $::env(SLICE_VIEW_STAGE) : "final"}]
 kit_read_liberty $corner
-read_db $::env(SLICE_BUILD)/3_2_detail_place.odb
 
-# The view is written without the ports' driving cell.
+# The view is written without the ports' driving cell. The routed slice's view
+# has the built tree, so every arc carries the slice's own insertion delay. The
+# placed slice's estimated view has an ideal clock and placement parasitics.
 set ::slice_views 1
-read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
-kit_set_rc
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_db $::env(SLICE_BUILD)/final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
+  set_propagated_clock [all_clocks]
+  kit_set_rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  set spef $::env(SLICE_BUILD)/timing_model_$corner.spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  read_db $::env(SLICE_BUILD)/3_2_detail_place.odb
+  read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
+  kit_set_rc
+  estimate_parasitics -placement
+}
 
+puts [format "timing_model: %s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk]]
 set name tmu_slice_[string tolower $corner]
-write_timing_model -library_name $name -cell_name tmu_slice $::env(SLICE_BUILD)/views/tmu_slice_$corner.lib
+write_timing_model -library_name $name -cell_name tmu_slice $::env(SLICE_VIEW_DIR)/tmu_slice_$corner.lib
