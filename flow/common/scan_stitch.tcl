@@ -60,6 +60,30 @@ proc scan_link {block order head_net} {
 # shares of the core from west to east. Chain k runs from port in_port[k] to
 # out_port[k], and the output port is taken off the constant that the RTL
 # ties it to.
+# Synthesis ties the RTL's scan outputs low, either straight from a tie cell
+# or through a buffer of a shared one. The driver left on the old net would
+# fight the chain's last flop once the port is moved, so it is removed, and the
+# tie too when nothing else reads it.
+proc scan_remove_constant {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} return
+  set driver [[lindex $iterms 0] getInst]
+  set master [[$driver getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbInst_destroy $driver
+  } elseif {[string match BUF* $master]} {
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    if {$input_net ne "NULL" && ![llength [$input_net getBTerms]]} {
+      scan_remove_constant $input_net
+    }
+  }
+  if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+
 proc scan_stitch {block in_port out_port chains} {
   set flops {}
   foreach inst [$block getInsts] {
@@ -100,14 +124,7 @@ proc scan_stitch {block in_port out_port chains} {
     $out_term disconnect
     $out_term connect $tail
     if {$old_net ne "NULL" && ![llength [$old_net getBTerms]]} {
-      set iterms [$old_net getITerms]
-      if {[llength $iterms] == 1} {
-        set tie [[lindex $iterms 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {![llength [$old_net getITerms]]} { odb::dbNet_destroy $old_net }
+      scan_remove_constant $old_net
     }
     puts [format "scan_stitch: chain %d holds %d flops" $chain [llength $order]]
   }
