@@ -83,6 +83,15 @@ name  = "thermal_sensor"
 model = ["views/thermal_sensor_model.sv"]
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice's reset comes synchronous from a top flip-flop, so the slice has no reset synchronizer for test_mode to bypass; the pin is kept so that one port list serves the test controller at both levels"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
