@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check model-test four-state scan-shift flat-timing bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test four-state scan-shift flat-timing bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -95,6 +95,19 @@ check:
 
 ci:
 	bash .ci/run
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Levels in order: the slice to GDS and its whole run, its routed views, the
+# top to GDS and its whole run, then the project's own checks on the results.
+signoff:
+	$(MAKE) --no-print-directory final-slice views-slice
+	signoff run signoff/tmu_slice.toml -j 8
+	$(MAKE) --no-print-directory final-top
+	signoff run signoff/ketou_tmu.toml -j 8
+	$(MAKE) --no-print-directory four-state scan-shift flat-timing
 
 clean:
 	rm -rf build/*

@@ -9,8 +9,9 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 the analog team's thermal sensor as a black box.
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size on their designed floorplans. Clock trees, routing, GDS and the
-whole sign-off are open (see Status).
+full size on their designed floorplans. The slice is routed to GDS and has
+been through the whole sign-off, which it misses on IR drop and by a few
+picoseconds of timing. The top's routing and sign-off are open (see Status).
 
 ![Placed top level](doc/images/ketou_tmu_placed.png)
 
@@ -36,7 +37,9 @@ so they are estimates.
 | Slice utilization | 56% start | 55.8% | `slice_place_1` |
 | SLVT share | <= 32% of cells | slice 17.9%, top 7.8% | same |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_place_2` |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | not run | open |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 1.92% (miss), top not run | `slice_route_1` |
+| Slice, routed, setup / hold | >= 0 | -2.3 ps at SS / -5.6 ps at FF (miss) | `slice_route_1` |
+| Slice, routed, DRC and LVS | clean | 0 DRC markers beyond stock, LVS pass | `slice_route_1` |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -61,12 +64,21 @@ Closed:
 - Early sign-off (`signoff run --early`) passes at both levels on the placed
   databases, and both floorplan checks pass.
 - `make check` passes in a clean clone in about 9 minutes on 15 cores.
+- Slice clock tree, routing, ECO, fill and GDS; the slice's whole sign-off run
+  passes 22 checks, among them routing, DRC, LVS, equivalence and power.
+- Scan shift simulation through every chain of both placed levels (run
+  `scan_shift_placed`).
 
 Open:
 - The top's own cell count (24,846 placed) is over its planned 17,000; the
   slice (19,720) is under its planned 24,000.
-- Clock trees, routing, GDS, the whole sign-off at both levels, flat timing
-  across the hierarchy, the scan shift simulation and RTL freeze.
+- Slice: IR drop, the last picoseconds of setup and hold, one clock-pin slew,
+  and a rebuild with the corrected scan stitch (run `slice_route_1`).
+- Top: clock tree and global route are built (-34.8 ps at SS after global
+  route); detailed routing, GDS and the whole sign-off are open.
+- Flat timing across the hierarchy (`scripts/flat_timing.sh` is written and
+  waits for both levels' whole runs), the scan shift simulation of the final
+  netlists, gate-level runs, and RTL freeze.
 
 Every open sign-off check is listed in `signoff/pending` with its reason.
 
@@ -79,7 +91,9 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: model tests, four-state check, both benches, both placements with their checks, early sign-off |
+| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each and the project's own checks (hours) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
+| `make final-slice`, `make final-top` | build a level to its final database and GDS |
 | `make views-slice` | estimated slice LEF and Liberty for the top |
 | `make picture-top` | the placed top's picture |
 | `make -f flow/slice.mk check-slice` | floorplan and scan targets of the placed slice |
