@@ -68,7 +68,9 @@ Each ``scan_out`` net kept the buffered tie cell that synthesis left for the
 RTL's constant, beside the chain's last flip-flop, so the structure check
 found two drivers. The stitch now removes that driver. The gate-level runs
 failed because the bench judged outputs one edge before a reset held from
-time zero had acted on the netlist. The bench is corrected. Neither fix has
+time zero had acted on the netlist. With the bench corrected, gatesim passed
+all 23 items on the synthesized and final netlists
+(``signoff run signoff/tmu_slice.toml --only gatesim``). The stitch fix has not
 been through a new build of the slice yet.
 
 4 Not checked

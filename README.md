@@ -65,7 +65,8 @@ Closed:
   databases, and both floorplan checks pass.
 - `make check` passes in a clean clone in about 9 minutes on 15 cores.
 - Slice clock tree, routing, ECO, fill and GDS; the slice's whole sign-off run
-  passes 22 checks, among them routing, DRC, LVS, equivalence and power.
+  passes 22 checks, among them routing, DRC, LVS, equivalence and power, and
+  gate-level runs pass on its synthesized and final netlists.
 - Scan shift simulation through every chain of both placed levels (run
   `scan_shift_placed`).
 
@@ -78,7 +79,7 @@ Open:
   route); detailed routing, GDS and the whole sign-off are open.
 - Flat timing across the hierarchy (`scripts/flat_timing.sh` is written and
   waits for both levels' whole runs), the scan shift simulation of the final
-  netlists, gate-level runs, and RTL freeze.
+  netlists, the top's gate-level runs, and RTL freeze.
 
 Every open sign-off check is listed in `signoff/pending` with its reason.
 
