@@ -21,8 +21,9 @@ keep-out at the centre (run `top_place_2`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit `e613a09`
-unless stated. Placement figures use ideal clocks and estimated parasitics,
+Figures come from the runs named in the last column. Placement runs are at
+commit `e613a09`, the slice's route at `b44f3bc` (same RTL), and bench figures
+at the latest commit, whose `make check` gives them again. Placement figures use ideal clocks and estimated parasitics,
 and every figure that involves the SRAMs rests on their typical-only models,
 so they are estimates.
 
@@ -63,7 +64,8 @@ Closed:
   supplies (run `slice_place_gate`).
 - Early sign-off (`signoff run --early`) passes at both levels on the placed
   databases, and both floorplan checks pass.
-- `make check` passes in a clean clone in about 9 minutes on 15 cores.
+- `make check` passes in a clean clone, with an empty HOME, in about 12
+  minutes on 15 cores.
 - Slice clock tree, routing, ECO, fill and GDS; the slice's whole sign-off run
   passes 22 checks, among them routing, DRC, LVS, equivalence and power, and
   gate-level runs pass on its synthesized and final netlists.
