@@ -19,6 +19,7 @@ slice_place_1       9fee100  detail place     +13.8        0.0      +10.7       
 top_place_1         9fee100  detail place     -15.7      -61.9      +11.3         .      .      3,885.5
 top_place_2         e613a09  detail place      -0.5       -0.5      +10.6         .      .      3,902.0
 slice_route_1       b44f3bc  sign-off         -2.3       -2.3       -5.6         0      0      3,314.4
+top_route_1         b44f3bc  sign-off        -31.6          .      -14.2         0      5      4,494.1
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -33,4 +34,5 @@ top_place_1         first top placement, smp_data over its output budget
 mutants_1           mutation testing at both levels and the tests it called for
 scan_shift_placed   shift simulation through every chain of both placed levels
 slice_route_1       slice clock tree, routing, ECO, GDS and its whole sign-off run
+top_route_1         top clock tree, routing and GDS, sign-off timing and routing only
 ==================  ===============================================================

@@ -11,7 +11,9 @@ the analog team's thermal sensor as a black box.
 The design is **not signed off**. Both levels are synthesized and placed at
 full size on their designed floorplans. The slice is routed to GDS and has
 been through the whole sign-off, which it misses on IR drop and by a few
-picoseconds of timing. The top's routing and sign-off are open (see Status).
+picoseconds of timing. The top is routed to GDS, and sign-off's timing of it
+misses setup by 31.6 ps and hold by 14.2 ps; its whole sign-off is open (see
+Status).
 
 ![Placed top level](doc/images/ketou_tmu_placed.png)
 
@@ -41,6 +43,7 @@ so they are estimates.
 | Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 1.92% (miss), top not run | `slice_route_1` |
 | Slice, routed, setup / hold | >= 0 | -2.3 ps at SS / -5.6 ps at FF (miss) | `slice_route_1` |
 | Slice, routed, DRC and LVS | clean | 0 DRC markers beyond stock, LVS pass | `slice_route_1` |
+| Top, routed, setup / hold | >= 0 | -31.6 ps at SS / -14.2 ps at SS (miss) | `top_route_1` |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -77,8 +80,10 @@ Open:
   slice (19,720) is under its planned 24,000.
 - Slice: IR drop, the last picoseconds of setup and hold, one clock-pin slew,
   and a rebuild with the corrected scan stitch (run `slice_route_1`).
-- Top: clock tree and global route are built (-34.8 ps at SS after global
-  route); detailed routing, GDS and the whole sign-off are open.
+- Top: routed to GDS with 5 router markers (run `top_route_1`); sign-off's
+  timing misses setup by 31.6 ps and hold by 14.2 ps, shift mode by 143.7 ps on
+  `rst_n` paths, and 34 pins miss the slew limit. The whole sign-off of the top
+  has not run.
 - Flat timing across the hierarchy (`scripts/flat_timing.sh` is written and
   waits for both levels' whole runs), the scan shift simulation of the final
   netlists, the top's gate-level runs, and RTL freeze.
