@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check signoff model-test four-state scan-shift flat-timing bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test four-state scan-shift flat-timing clock-tree bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -35,6 +35,11 @@ scan-shift:
 
 scan-shift-placed: place-slice place-top-check
 	bash scripts/scan_shift.sh --slice-odb build/tmu_slice/3_2_detail_place.odb --top-odb build/ketou_tmu_check/placed.odb
+
+# Skew, insertion delay and clock-pin slew of both routed levels at every
+# corner, from the final databases and their extraction.
+clock-tree:
+	bash scripts/clock_tree.sh
 
 flat-timing:
 	bash scripts/flat_timing.sh
@@ -107,7 +112,7 @@ signoff:
 	signoff run signoff/tmu_slice.toml -j 8
 	$(MAKE) --no-print-directory final-top
 	signoff run signoff/ketou_tmu.toml -j 8
-	$(MAKE) --no-print-directory four-state scan-shift flat-timing
+	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing
 
 clean:
 	rm -rf build/*

@@ -7,7 +7,7 @@ SLICE_BUILD     := build/tmu_slice
 SLICE_ORFS      := $(SLICE_BUILD)/orfs/results/asap7/tmu_slice/base
 SLICE_VIEW_DIR  := $(SLICE_BUILD)/views
 SLICE_CONFIG    := flow/slice/config.mk
-SLICE_THREADS   := 4
+SLICE_THREADS   := 6
 
 # The platform overwrites DONT_USE_CELLS, so the list must come from make's
 # command line to keep DFFHQx4 out of mapping.
@@ -32,7 +32,13 @@ SLICE_TIME       = /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 synth-slice: $(SLICE_BUILD)/1_synth.odb
 
-$(SLICE_BUILD)/1_synth.odb: $(SLICE_CONFIG) constraints/tmu_slice.func.sdc $(wildcard rtl/*.sv)
+# The slice is synthesized from its own modules only, so a change to a
+# top-level unit leaves it alone.
+SLICE_RTL := $(foreach module,tmu_pkg tmu_slice tmu_tag_store tmu_quad_select tmu_luma_banks \
+               tmu_chroma_banks tmu_tile_decoder tmu_payload_buffer tmu_bit_pointer \
+               tmu_residual_unpack tmu_sram_256x32 tmu_sram_64x64_2p tmu_clock_gate,rtl/$(module).sv)
+
+$(SLICE_BUILD)/1_synth.odb: $(SLICE_CONFIG) constraints/tmu_slice.func.sdc $(SLICE_RTL)
 	mkdir -p $(SLICE_BUILD)/logs
 	$(SLICE_TIME) $(SLICE_ORFS_MAKE) synth
 	cp $(SLICE_ORFS)/1_synth.odb $@
@@ -90,13 +96,22 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb flow/slice/route.tcl constr
 
 eco-slice: $(SLICE_BUILD)/5_eco.odb
 
-$(SLICE_BUILD)/5_route.spef: $(SLICE_BUILD)/5_route.odb
-	echo 'read_db $(SLICE_BUILD)/5_route.odb; define_process_corner -ext_model_index 0 X; \
-	  extract_parasitics -ext_model_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules; write_spef $@' \
-	  | openroad -no_init -no_splash -exit -threads $(SLICE_THREADS) > $(SLICE_BUILD)/logs/5_3_extract.log 2>&1
+# Each round reads the extraction of the database before it, from a session
+# of its own, because extraction drops the router's patches from the
+# database it runs in. Round 2 repairs what round 1's rerouting moved, and
+# writes round 1's database unchanged if nothing is left.
+SLICE_ECO = $(SLICE_TIME) env ECO_IN=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) ECO_OUT=$(abspath $(3)) \
+            $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/$(notdir $(basename $(3))).log flow/slice/eco.tcl
 
-$(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/5_route.spef flow/slice/eco.tcl constraints/tmu_slice.func.sdc
-	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_3_eco.log flow/slice/eco.tcl
+$(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb flow/common/kit.tcl
+	echo 'source flow/common/kit.tcl; read_db $<; kit_extract $@' \
+	  | openroad -no_init -no_splash -exit -threads $(SLICE_THREADS) > $(SLICE_BUILD)/logs/$*_extract.log 2>&1
+
+$(SLICE_BUILD)/5_eco1.odb: $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/5_route.spef flow/slice/eco.tcl constraints/tmu_slice.func.sdc
+	$(call SLICE_ECO,$(SLICE_BUILD)/5_route.odb,$(SLICE_BUILD)/5_route.spef,$@)
+
+$(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/5_eco1.odb $(SLICE_BUILD)/5_eco1.spef flow/slice/eco.tcl constraints/tmu_slice.func.sdc
+	$(call SLICE_ECO,$(SLICE_BUILD)/5_eco1.odb,$(SLICE_BUILD)/5_eco1.spef,$@)
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

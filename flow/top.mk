@@ -107,10 +107,32 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/flow/top/route.tcl $(TO
 
 route-top: $(TOP_BUILD)/routed.odb
 
+# Two ECO rounds on the routed top, each on the extraction of the database
+# before it (routed.spef comes from the routing session, after its write).
+# A round with nothing to repair writes its input unchanged.
+.PHONY: eco-top
+TOP_ECO = cd $(TOP_DIR) && ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
+          SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
+          openroad -no_init -threads 4 -exit -log $(basename $(3)).log flow/top/eco.tcl
+
+$(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb
+
+$(TOP_BUILD)/eco1.spef: $(TOP_BUILD)/eco1.odb $(TOP_DIR)/flow/common/kit.tcl
+	cd $(TOP_DIR) && echo 'source flow/common/kit.tcl; read_db $<; kit_extract $@' \
+	  | openroad -no_init -no_splash -exit -threads 4 > $(TOP_BUILD)/eco1_extract.log 2>&1
+
+$(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE)
+	$(call TOP_ECO,$(TOP_BUILD)/routed.odb,$(TOP_BUILD)/routed.spef,$@)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/eco1.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE)
+	$(call TOP_ECO,$(TOP_BUILD)/eco1.odb,$(TOP_BUILD)/eco1.spef,$@)
+
+eco-top: $(TOP_BUILD)/eco.odb
+
 # The slices' GDS is merged into the top's, so the final layout waits for it.
 TOP_SLICE_GDS := $(TOP_DIR)/build/tmu_slice/final.gds
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/routed.odb $(TOP_DIR)/flow/top/finish.tcl $(TOP_LATE) $(TOP_SLICE_GDS)
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb $(TOP_DIR)/flow/top/finish.tcl $(TOP_LATE) $(TOP_SLICE_GDS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/finish.log flow/top/finish.tcl
 
 final-top: $(TOP_BUILD)/final.gds

@@ -87,6 +87,25 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   }
 }
 
+# The slice's port budgets hold when every path across its edge meets setup
+# flat. Each slice's worst setup slack into its inputs and out of its
+# outputs is printed beside the slice's own run, which times the same paths
+# against the budgets alone.
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set inputs  [get_pins $slice/* -filter "direction == input"]
+  set outputs [get_pins $slice/* -filter "direction == output"]
+  foreach {label option pins} [list into -to $inputs out_of -through $outputs] {
+    set path [lindex [find_timing_paths -path_delay max $option $pins] 0]
+    if {$path eq ""} {
+      puts "FLAT FAIL no setup path $label $slice"
+      set failed 1
+      continue
+    }
+    puts [format "FLAT %s %s boundary setup %s %s %.1f ps at %s" $mode $corner $label $slice \
+      [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+  }
+}
+
 if {$failed} {
   puts "FLAT FAIL $mode $corner"
   exit 1

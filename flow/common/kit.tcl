@@ -50,6 +50,33 @@ proc kit_set_rc {} {
 }
 
 # ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives the cut layers no resistance, so an extraction
+# straight from the database leaves every via out. The platform's via
+# resistances (setRC.tcl, in kilohms a cut) are set on the cut layers first;
+# V9 takes V8's value. Without them the routed top's setup read 118 ps better
+# than sign-off's (run top_route_1).
+proc kit_set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} { error "kit: no cut layer $layer" }
+    $cut setResistance $ohms
+  }
+}
+
+# Extracts the loaded database into a SPEF file.
+proc kit_extract {spef} {
+  global kit_dir
+  kit_set_cut_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

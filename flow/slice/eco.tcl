@@ -1,7 +1,11 @@
 # ============================================================================
 # eco.tcl
-# Slew repair on the routed slice
+# One ECO round on the routed slice: slew, clock-pin slew, setup and hold
 # ============================================================================
+
+# ECO_IN and ECO_SPEF name the routed database and its extraction, ECO_OUT the
+# database written. A round that finds nothing to repair writes its input
+# unchanged and routes nothing.
 
 source $::env(PROJECT_ROOT)/flow/common/kit.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
@@ -15,7 +19,7 @@ foreach corner {SS FF} {
   }
 }
 
-read_db $::env(SLICE_BUILD)/5_route.odb
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
 set_propagated_clock [all_clocks]
@@ -34,9 +38,43 @@ set reports $::env(SLICE_BUILD)/reports
 # a session of its own, because extraction drops the router's patches from
 # the database it runs in.
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SLICE_BUILD)/5_route.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before.rpt
+set round [file rootname [file tail $::env(ECO_OUT)]]
+report_check_types -max_slew -max_capacitance -violators > $reports/${round}_before.rpt
+
+# Margins of the round. Sign-off's extraction and the router's last patches
+# moved slack by up to 4 ps after the first ECO (run slice_route_1), so the
+# round repairs to a few picoseconds more than that.
+set setup_margin 8
+set hold_margin  10
+set clock_slew_limit 60e-12
+
+proc clock_pins_over {limit} {
+  sta::worst_slack_cmd max
+  set over {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [[lindex [$pin vertices] 0] slew rise max]
+    if {$slew >= $limit} { lappend over $pin $slew }
+  }
+  return $over
+}
+
+set scene_ss [sta::find_scene SS]
+set scene_ff [sta::find_scene FF]
+set work [list \
+  slew      [sta::max_slew_violation_count] \
+  cap       [sta::max_capacitance_violation_count] \
+  clock     [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}] \
+  setup_ps  [expr {1e12 * [sta::worst_slack_scene $scene_ss max]}] \
+  hold_ps   [expr {1e12 * min([sta::worst_slack_scene $scene_ss min], [sta::worst_slack_scene $scene_ff min])}]]
+puts "eco: $round starts from $work"
+if {[dict get $work slew] == 0 && [dict get $work cap] == 0 && [dict get $work clock] == 0 \
+    && [dict get $work setup_ps] >= $setup_margin - 3 && [dict get $work hold_ps] >= $hold_margin - 3} {
+  puts "eco: $round has nothing to repair and writes its input unchanged"
+  write_db $::env(ECO_OUT)
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -72,10 +110,7 @@ set next_size {
   BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
 }
 set resized {}
-sta::worst_slack_cmd max
-foreach pin [sta::all_registers -clock_pins] {
-  set slew [[lindex [$pin vertices] 0] slew rise max]
-  if {$slew < 60e-12} continue
+foreach {pin slew} [clock_pins_over $clock_slew_limit] {
   set iterm [sta::sta_to_db_pin $pin]
   foreach load [[$iterm getNet] getITerms] {
     if {![$load isOutputSignal]} continue
@@ -90,10 +125,26 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts "eco: [dict size $resized] clock buffers resized"
 
+# A register left over the limit after its driver was resized hangs on an
+# upper tree net (u_chroma_quad.read_q sat on a level-2 net in run
+# slice_route_1). It gets a clock buffer of its own beside its clock pin.
+set index 0
+foreach {pin slew} [clock_pins_over $clock_slew_limit] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_eco_${round}_$index -net_name clknet_eco_${round}_$index
+  [$block findNet clknet_eco_${round}_$index] setSigType CLOCK
+  puts [format "eco: %s still %.1f ps, own buffer clkbuf_eco_%s_%d" [get_full_name $pin] [expr {1e12 * $slew}] $round $index]
+  incr index
+}
+
 # The larger clock buffers move their branches earlier, which cost two luma
 # SRAM inputs their hold at FF in the first round of this ECO.
-repair_timing -setup -setup_margin 5 -max_utilization 72
-repair_timing -hold -hold_margin 6 -max_utilization 72
+repair_timing -setup -setup_margin $setup_margin -max_utilization 72
+repair_timing -hold -hold_margin $hold_margin -max_utilization 72
 detailed_placement
 check_placement -verbose
 
@@ -123,14 +174,14 @@ dict for {name net} $changed {
   }
 }
 puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
 detailed_route \
-  -output_drc $reports/5_3_eco_drc.rpt \
+  -output_drc $reports/${round}_drc.rpt \
   -verbose 1
 
 # ----------------------------------------------------------------------------
@@ -142,7 +193,7 @@ puts "eco: $violations routing violations"
 if {$violations > 0} {
   gate_fail "eco: $violations routing violations"
 }
-if {[check_antennas -report_file $reports/5_3_eco_antennas.rpt]} {
+if {[check_antennas -report_file $reports/${round}_antennas.rpt]} {
   gate_fail "eco: antenna violations"
 }
 if {![design_is_routed]} {
@@ -153,4 +204,4 @@ gate_supplies {VDD VSS} 1
 flow_gate_finish "eco"
 
 report_cell_summary "eco"
-write_db $::env(SLICE_BUILD)/5_eco.odb
+write_db $::env(ECO_OUT)

@@ -90,9 +90,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
 set_propagated_clock [all_clocks]
 kit_set_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/final.spef
+kit_extract $build/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/final.spef
 }

@@ -19,10 +19,8 @@ if {$stage eq "final"} {
   read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
   set_propagated_clock [all_clocks]
   kit_set_rc
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   set spef $::env(SLICE_BUILD)/timing_model_$corner.spef
-  write_spef $spef
+  kit_extract $spef
   read_spef $spef
 } else {
   read_db $::env(SLICE_BUILD)/3_2_detail_place.odb

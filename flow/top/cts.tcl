@@ -345,6 +345,41 @@ foreach iterm $slice_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Useful skew at the output FIFO's sample register
+# ----------------------------------------------------------------------------
+
+# On the routed top of run top_route_1 the Cr filter's last add reached
+# u_output_fifo.sample 32 ps late at SS, with every cell on the path already
+# SLVT, while every path out of that register (to smp_data and the FIFO
+# entries) had at least 140 ps of setup slack. Its clock pins are moved later
+# by two buffers in front of each leaf net's share of them, ahead of repair.
+set skew_loads {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_output_fifo\.sample\\?\[} [$inst getName]]} continue
+  set pin [$inst findITerm CLK]
+  dict lappend skew_loads [[$pin getNet] getName] $pin
+}
+if {![dict size $skew_loads]} { error "cts: no u_output_fifo.sample register found" }
+estimate_parasitics -placement
+set before [mean_clock_arrival clk SS]
+set index 0
+dict for {net_name loads} $skew_loads {
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  build_branch $block sample_skew_$index [$block findNet $net_name] $loads 2 [list $x $y]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+set sample_times {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![regexp {^u_output_fifo\.sample\\?\[} [[$iterm getInst] getName]]} continue
+  lappend sample_times [clock_arrival_ps $pin SS]
+}
+puts [format "cts: %d sample registers on %d leaf nets, mean arrival %.1f ps against the registers' %.1f ps" \
+  [llength $sample_times] $index [mean_of $sample_times] $before]
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 

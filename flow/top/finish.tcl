@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/corners.tcl
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 kit_set_rc
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/ketou_tmu.func.sdc
@@ -46,9 +46,10 @@ write_verilog $build_dir/final.v
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+kit_extract $build_dir/final.spef
+foreach corner $top_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 report_stage "final" $build_dir/final_timing.rpt
 report_cell_summary "final"
 

@@ -62,11 +62,15 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 # Header SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAM rails run on M4 across the macro, and the spine's M5 straps pass
-# over them.
+# The SRAM rails run on M4 across the macro. As in the slice, M5 straps at
+# 1.08 um over each macro meet every rail and the spine's M6 straps, since
+# the core's 5.4 um pitch left the slice's macros on a few cuts each (run
+# slice_route_1).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
 # Sensor

@@ -92,7 +92,9 @@ write_db $build_dir/routed.odb
 # ----------------------------------------------------------------------------
 
 # Extraction drops the router's patches, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+kit_extract $build_dir/routed.spef
+foreach corner $top_corners {
+  read_spef -corner $corner $build_dir/routed.spef
+}
 report_stage "detailed route" $build_dir/route_timing.rpt
 report_cell_summary "detailed route"

@@ -1,0 +1,179 @@
+# ============================================================================
+# eco.tcl
+# One ECO round on the routed top: slew, clock-pin slew, setup and hold
+# ============================================================================
+
+# ECO_IN and ECO_SPEF name the routed database and its extraction, ECO_OUT the
+# database written. A round that finds nothing to repair writes its input
+# unchanged and routes nothing.
+
+source [file dirname [info script]]/corners.tcl
+source $project_root/flow/common/gate.tcl
+
+read_db $::env(ECO_IN)
+kit_set_dont_use
+kit_set_rc
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/ketou_tmu.func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $top_corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set block [ord::get_db_block]
+set round [file rootname [file tail $::env(ECO_OUT)]]
+report_check_types -max_slew -max_capacitance -violators > $build_dir/${round}_before.rpt
+
+# The flow's routed timing read setup 118 ps better than sign-off's on the
+# top of run top_route_1, because its extraction had no via resistance. The
+# rounds repair to a few picoseconds more than the stage margins, since
+# sign-off's extraction and the router's last patches still move slack.
+set setup_margin 8
+set hold_margin  10
+set clock_slew_limit 60e-12
+
+proc clock_pins_over {limit} {
+  sta::worst_slack_cmd max
+  set over {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [[lindex [$pin vertices] 0] slew rise max]
+    if {$slew >= $limit} { lappend over $pin $slew }
+  }
+  return $over
+}
+
+set scene_ss [sta::find_scene SS]
+set scene_ff [sta::find_scene FF]
+set work [list \
+  slew      [sta::max_slew_violation_count] \
+  cap       [sta::max_capacitance_violation_count] \
+  clock     [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}] \
+  setup_ps  [expr {1e12 * [sta::worst_slack_scene $scene_ss max]}] \
+  hold_ps   [expr {1e12 * min([sta::worst_slack_scene $scene_ss min], [sta::worst_slack_scene $scene_ff min])}]]
+puts "eco: $round starts from $work"
+if {[dict get $work slew] == 0 && [dict get $work cap] == 0 && [dict get $work clock] == 0 \
+    && [dict get $work setup_ps] >= $setup_margin - 3 && [dict get $work hold_ps] >= $hold_margin - 3} {
+  puts "eco: $round has nothing to repair and writes its input unchanged"
+  write_db $::env(ECO_OUT)
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc placement_signature {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [placement_signature $inst]
+}
+set connected {}
+foreach net [$block getNets] {
+  dict set connected [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+
+# Clock pins are held to 60 ps at TT, which the tree builder does not check.
+# Every buffer that drives a register or SRAM clock pin over 60 ps at SS is
+# given the next size up, and a pin still over it gets a buffer of its own.
+set next_size {
+  BUFx4_ASAP7_75t_L   BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+set resized {}
+foreach {pin slew} [clock_pins_over $clock_slew_limit] {
+  set iterm [sta::sta_to_db_pin $pin]
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isOutputSignal]} continue
+    set driver [$load getInst]
+    set master [[$driver getMaster] getName]
+    if {[dict exists $next_size $master] && ![dict exists $resized [$driver getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      dict set resized [$driver getName] $master
+    }
+  }
+  puts [format "eco: %s clock slew %.1f ps" [get_full_name $pin] [expr {1e12 * $slew}]]
+}
+puts "eco: [dict size $resized] clock buffers resized"
+
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach {pin slew} [clock_pins_over $clock_slew_limit] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_eco_${round}_$index -net_name clknet_eco_${round}_$index
+  [$block findNet clknet_eco_${round}_$index] setSigType CLOCK
+  puts [format "eco: %s still %.1f ps, own buffer clkbuf_eco_%s_%d" [get_full_name $pin] [expr {1e12 * $slew}] $round $index]
+  incr index
+}
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold $hold_margin -global_routing
+detailed_placement
+check_placement -verbose
+
+# Every net that gained or lost a pin, or touches a cell that was added or
+# moved, loses its wires and is routed again.
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {![dict exists $connected $name] || [dict get $connected $name] ne $pins} {
+    dict set changed $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [placement_signature $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/${round}_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+repair_antennas
+detailed_route \
+  -output_drc $build_dir/${round}_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "eco: $violations routing violations"
+if {[check_antennas -report_file $build_dir/${round}_antennas.rpt]} {
+  puts "eco: antenna violations remain"
+}
+global_connect
+gate_macros
+gate_supplies {VDD VSS VDD_SENSE} 1
+flow_gate_finish "eco"
+
+report_cell_summary "eco"
+write_db $::env(ECO_OUT)
