@@ -24,9 +24,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             WORK_HOME=$(TOP_BUILD)/orfs \
             NUM_CORES=4
 
+# OpenROAD's thread count is fixed, so that runs repeat exactly.
+TOP_THREADS := 8
+
 TOP_TIME     = /usr/bin/time -f "%e s elapsed, %M kB peak"
 TOP_OPENROAD = cd $(TOP_DIR) && TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-               SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) openroad -no_init -threads 4 -exit
+               SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: synth-top floorplan-top place-top check-top
 
@@ -113,13 +116,13 @@ route-top: $(TOP_BUILD)/routed.odb
 .PHONY: eco-top
 TOP_ECO = cd $(TOP_DIR) && ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
           SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
-          openroad -no_init -threads 4 -exit -log $(basename $(3)).log flow/top/eco.tcl
+          openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(3)).log flow/top/eco.tcl
 
 $(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb
 
 $(TOP_BUILD)/eco1.spef: $(TOP_BUILD)/eco1.odb $(TOP_DIR)/flow/common/kit.tcl
 	cd $(TOP_DIR) && echo 'source flow/common/kit.tcl; read_db $<; kit_extract $@' \
-	  | openroad -no_init -no_splash -exit -threads 4 > $(TOP_BUILD)/eco1_extract.log 2>&1
+	  | openroad -no_init -no_splash -exit -threads $(TOP_THREADS) > $(TOP_BUILD)/eco1_extract.log 2>&1
 
 $(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE)
 	$(call TOP_ECO,$(TOP_BUILD)/routed.odb,$(TOP_BUILD)/routed.spef,$@)

@@ -394,7 +394,9 @@ report_stage "clock tree, before repair" $build_dir/cts_tree.rpt
 # ----------------------------------------------------------------------------
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_passes 5
+# Setup keeps 10 ps at the placement estimate, since routing took 30 ps
+# from the clock tree's slack on the top of run top_route_1.
+repair_timing -setup -setup_margin 10 -max_passes 5
 repair_hold 5 -placement
 
 # ----------------------------------------------------------------------------

@@ -110,15 +110,20 @@ foreach {pin slew} [clock_pins_over $clock_slew_limit] {
 puts "eco: [dict size $resized] clock buffers resized"
 
 set dbu [$block getDbUnitsPerMicron]
+# Sign-off holds the pins to 60 ps at TT, where slews are about 12% below
+# SS (u_chroma_quad.read_q: 68.8 ps at TT, 77.1 ps at SS), so a pin gets its
+# own buffer only above 64 ps at SS.
 set index 0
-foreach {pin slew} [clock_pins_over $clock_slew_limit] {
+foreach {pin slew} [clock_pins_over 64e-12] {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clkbuf_eco_${round}_$index -net_name clknet_eco_${round}_$index
-  [$block findNet clknet_eco_${round}_$index] setSigType CLOCK
-  puts [format "eco: %s still %.1f ps, own buffer clkbuf_eco_%s_%d" [get_full_name $pin] [expr {1e12 * $slew}] $round $index]
+  # insert_buffer appends a number to the names it is given, so the new
+  # net is found from the register's clock pin.
+  [$iterm getNet] setSigType CLOCK
+  puts [format "eco: %s still %.1f ps, own buffer on %s" [get_full_name $pin] [expr {1e12 * $slew}] [[$iterm getNet] getName]]
   incr index
 }
 

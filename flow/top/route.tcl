@@ -58,7 +58,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 8 -repair_tns 100
 repair_hold 5 -global_routing
 global_route -start_incremental
 detailed_placement
