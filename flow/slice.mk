@@ -3,7 +3,8 @@
 # tmu_slice build targets from synthesis to GDS
 # ============================================================================
 
-SLICE_BUILD     := build/tmu_slice
+# Another folder may be named for a second build beside the first.
+SLICE_BUILD     ?= build/tmu_slice
 SLICE_ORFS      := $(SLICE_BUILD)/orfs/results/asap7/tmu_slice/base
 SLICE_VIEW_DIR  := $(SLICE_BUILD)/views
 SLICE_CONFIG    := flow/slice/config.mk
