@@ -128,7 +128,10 @@ foreach {pin slew} [clock_pins_over 64e-12] {
 }
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold $hold_margin -global_routing
+# The boundary rounds of repair_hold estimate the parasitics again after each
+# round. A routed database read in a new session has no global route to
+# estimate from, so they use the placement estimate.
+repair_hold $hold_margin -placement
 detailed_placement
 check_placement -verbose
 
