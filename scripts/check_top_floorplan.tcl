@@ -254,6 +254,19 @@ close $handle
 if {!$settings} { fail "no set_routing_layers in flow/top" } else { pass "signal routing layers end at M7 or below" }
 
 # ----------------------------------------------------------------------------
+# Die area
+# ----------------------------------------------------------------------------
+
+# From RTL freeze the die is held to the plan's, about 243 by 228 um.
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+if {$die_area > 243.0 * 228.0} {
+  fail [format "die area %.0f um2 is over the plan's %.0f um2" $die_area [expr {243.0 * 228.0}]]
+} else {
+  pass [format "die area %.0f um2 within the plan's %.0f um2" $die_area [expr {243.0 * 228.0}]]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
