@@ -114,9 +114,14 @@ route-top: $(TOP_BUILD)/routed.odb
 # before it (routed.spef comes from the routing session, after its write).
 # A round with nothing to repair writes its input unchanged.
 .PHONY: eco-top
-TOP_ECO = cd $(TOP_DIR) && ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
-          SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
-          openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(3)).log flow/top/eco.tcl
+# A round that stops on DRT-1231 exits with 3 after naming the cell, and runs
+# again with that cell's nets freed, three times at most.
+TOP_ECO = cd $(TOP_DIR) && for attempt in 1 2 3; do \
+            ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
+            SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
+            openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(3)).log flow/top/eco.tcl; \
+            status=$$?; [ $$status -eq 3 ] || exit $$status; \
+          done; exit 1
 
 $(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb
 

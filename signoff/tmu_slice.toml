@@ -7,10 +7,15 @@ include = "signoff/tmu_slice.limits.toml"
 design  = "designs/tmu_slice.json"
 patience = 2
 
+# The build folder may be another one beside the first:
+# signoff run signoff/tmu_slice.toml -D slice_build=build/OTHER --out ...
+[vars]
+slice_build = "build/tmu_slice"
+
 [files]
-synth = "build/tmu_slice/synth.v"
-odb   = "build/tmu_slice/final.odb"
-gds   = "build/tmu_slice/final.gds"
+synth = "$slice_build/synth.v"
+odb   = "$slice_build/final.odb"
+gds   = "$slice_build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
