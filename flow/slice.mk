@@ -101,8 +101,13 @@ eco-slice: $(SLICE_BUILD)/5_eco.odb
 # of its own, because extraction drops the router's patches from the
 # database it runs in. Round 2 repairs what round 1's rerouting moved, and
 # writes round 1's database unchanged if nothing is left.
-SLICE_ECO = $(SLICE_TIME) env ECO_IN=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) ECO_OUT=$(abspath $(3)) \
-            $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/$(notdir $(basename $(3))).log flow/slice/eco.tcl
+# A round that stops on DRT-1231 exits with 3 after naming the cell, and runs
+# again with that cell's nets freed, three times at most.
+SLICE_ECO = for attempt in 1 2 3; do \
+              $(SLICE_TIME) env ECO_IN=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) ECO_OUT=$(abspath $(3)) \
+              $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/$(notdir $(basename $(3))).log flow/slice/eco.tcl; \
+              status=$$?; [ $$status -eq 3 ] || exit $$status; \
+            done; exit 1
 
 $(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb flow/common/kit.tcl
 	echo 'source flow/common/kit.tcl; read_db $<; kit_extract $@' \

@@ -173,6 +173,58 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
+# The router stopped with DRT-1231 on a pin that no change touched, whose
+# access the rerouted neighbours had taken (a flip-flop's SE pin in the first
+# top round, an SI pin in the slice). The cells beside every moved or added cell, within 1 um in x on
+# the same or the next rows, lose their nets' wires too, and so do the cells
+# that an earlier attempt of this round named in DRT-1231
+# (ECO_OUT.no_access, one instance name a line).
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {4 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [placement_signature $inst]} continue
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x_low  [expr {[$box xMin] - $dbu}]
+  set x_high [expr {[$box xMax] + $dbu}]
+  set y_low  [expr {[$box yMin] - [$box getDY]}]
+  set y_high [expr {[$box yMax] + [$box getDY]}]
+  for {set bx [expr {$x_low / $bin - 1}]} {$bx <= $x_high / $bin} {incr bx} {
+    for {set by [expr {$y_low / $bin - 1}]} {$by <= $y_high / $bin} {incr by} {
+      if {![dict exists $bins [list $bx $by]]} continue
+      foreach other [dict get $bins [list $bx $by]] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x_low || [$obox xMin] > $x_high || [$obox yMax] < $y_low || [$obox yMin] > $y_high} continue
+        dict set touched [$other getName] $other
+      }
+    }
+  }
+}
+set no_access_file $::env(ECO_OUT).no_access
+if {[file exists $no_access_file]} {
+  set channel [open $no_access_file]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { dict set touched $name $inst }
+  }
+  close $channel
+}
+dict for {name inst} $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+puts "eco: [dict size $touched] cells moved, added or beside them"
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -185,9 +237,32 @@ global_route -end_incremental -congestion_report_file $reports/${round}_congesti
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $reports/${round}_drc.rpt \
-  -verbose 1
+# On DRT-1231 the instance is written to ECO_OUT.no_access and the session
+# exits with 3, so that make runs the round again with its nets freed.
+if {[catch {
+  detailed_route \
+    -output_drc $reports/${round}_drc.rpt \
+    -verbose 1
+} message]} {
+  # The error names only its code; the pin is on the message's log line.
+  set log $::env(SLICE_BUILD)/logs/$round.log
+  set instance ""
+  if {[file exists $log]} {
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
+      regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> instance
+    }
+    close $channel
+  }
+  if {$instance ne ""} {
+    set channel [open $no_access_file a]
+    puts $channel $instance
+    close $channel
+    puts "eco: DRT-1231 at $instance, the round runs again"
+    exit 3
+  }
+  error $message
+}
 
 # ----------------------------------------------------------------------------
 # Gate
