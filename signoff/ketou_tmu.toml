@@ -80,6 +80,11 @@ reason = "flip-flops are swapped to scan cells and stitched into chains after pl
 # ----------------------------------------------------------------------------
 
 [[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register field lies in bits 7 to 0; writes to the other bits are ignored (Ketou-TMU Interface Specification, section 5)"
+
+[[allow]]
 what   = "constant_output"
 names  = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]"]
 reason = "l2_req_addr is the byte address of a 32-byte line, so its five low bits are zero"

@@ -117,14 +117,22 @@ set tied [$out_term getNet]
 $out_term disconnect
 $out_term connect [link_chain $block $in_net [snake $apb_flops]]
 
-# Synthesis keeps one tie cell for every constant, so the tie goes only when
-# scan_out[8] was its last load.
-if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
-  set tie [[lindex [$tied getITerms] 0] getInst]
-  if {[string match TIE* [[$tie getMaster] getName]]} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tied
-  }
+# The constant reached scan_out[8] through a buffer of its own, on a net
+# named like the port, from a tie that the l2_req_addr bits share. Left in,
+# that net became a second driver of scan_out[8] in the written netlist
+# (sign-off's structure check, run top_route_2). Every cell that now drives
+# nothing, back to the shared tie, goes with its net.
+while {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+  set loads   [lmap iterm [$tied getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set drivers [lmap iterm [$tied getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] || [llength $drivers] != 1} break
+  set driver [[lindex $drivers 0] getInst]
+  set input  [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set next   [expr {$input eq "" ? "NULL" : [$input getNet]}]
+  puts "scan chain 8: [$driver getName] drove only the old scan_out\[8\] net and is removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $tied
+  set tied $next
 }
 puts [format "scan chain 8: %d pclk flops" [llength $apb_flops]]
 

@@ -8,85 +8,82 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on their designed floorplans. The slice is routed to GDS and has
-been through the whole sign-off, which it misses on IR drop and by a few
-picoseconds of timing. The top is routed to GDS, and sign-off's timing of it
-misses setup by 31.6 ps and hold by 14.2 ps; its whole sign-off is open (see
-Status).
+The design is **not signed off**. Both levels are routed to GDS and have been
+through the whole sign-off. The slice (run `slice_route_2`) passes 26 of its
+27 checks and misses only static IR drop, 1.03% against its 0.5% share; a
+rebuild with denser M5 straps (run `slice_route_3`) is the fix under way. The
+top (run `top_route_2`) is built on that slice; its whole run is recorded in
+`runs/top_route_2.rst` (see Status).
 
-![Placed top level](doc/images/ketou_tmu_placed.png)
+![Routed slice](doc/images/tmu_slice_routed.png)
 
-The placed top level: slices 0 and 1 above the spine in R0, slices 2 and 3
-below in MX, the header SRAMs at the spine's west end and the sensor with its
-keep-out at the centre (run `top_place_2`).
+The routed slice of run `slice_route_2`: the eight SRAMs along the north edge
+and the decoder and read path below them.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Placement runs are at
-commit `e613a09`, the slice's route at `b44f3bc` (same RTL), and bench figures
-at the latest commit, whose `make check` gives them again. Placement figures use ideal clocks and estimated parasitics,
-and every figure that involves the SRAMs rests on their typical-only models,
-so they are estimates.
+Figures come from the runs named in the last column, at the commits that the
+run table (`runs/README.rst`) gives; bench figures are at the latest commit,
+whose `make check` gives them again. Every figure that involves the SRAMs
+rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +13.8 ps, top -0.5 ps (placed) | `slice_place_1`, `top_place_2` |
-| Hold at placement | >= 0 | slice +10.7 ps, top +10.6 ps | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +2.6 ps (sign-off); top TOP_SETUP | `slice_route_2`, `top_route_2` |
+| Hold, every corner | >= 0 | slice +9.7 ps at FF; top TOP_HOLD | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
-| Cells per slice, as placed | about 24,000 | 19,720 | `slice_place_1` |
-| Top's own cells, as placed | about 17,000 | 24,846 (over, see `top_place_1`) | `top_place_2` |
-| Slice utilization | 56% start | 55.8% | `slice_place_1` |
-| SLVT share | <= 32% of cells | slice 17.9%, top 7.8% | same |
-| Channel between slice columns | <= 10 um | 5.3 um | `top_place_2` |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 1.92% (miss), top not run | `slice_route_1` |
-| Slice, routed, setup / hold | >= 0 | -2.3 ps at SS / -5.6 ps at FF (miss) | `slice_route_1` |
-| Slice, routed, DRC and LVS | clean | 0 DRC markers beyond stock, LVS pass | `slice_route_1` |
-| Top, routed, setup / hold | >= 0 | -31.6 ps at SS / -14.2 ps at SS (miss) | `top_route_1` |
+| Cells per slice, as placed | about 24,000 | 24,922 routed (19,720 placed) | `slice_route_2` |
+| Top's own cells, as placed | about 17,000 | 24,762 placed (over, see `top_place_1`) | `top_route_2` |
+| Slice utilization | 56% start | 55.8% placed, 61.5% routed | `slice_route_2` |
+| SLVT share | <= 32% of cells | slice 22.7%, top 7.6% | same |
+| Channel between slice columns | <= 10 um | 5.3 um | `top_route_2` |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 1.03% VDD (miss); top TOP_IR | `slice_route_2`, `top_route_2` |
+| Clock-pin slew at TT | <= 60 ps | slice 41.8 ps; top TOP_CLKSLEW | same |
+| DRC and LVS | clean | slice: 0 DRC beyond stock markers, LVS pass; top TOP_DRC | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
+
+RTL freeze: declared at commit `e613a09`, the last change to `rtl/`. The
+routed runs of both levels (`slice_route_2`, `top_route_2`) called for no
+further RTL change: the Cr filter's last add, which missed setup by 31.6 ps on
+the routed top of `top_route_1`, closed by useful skew at the sample register.
+Any later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. Coverage (90% of lines and branches) runs
+in CI at both levels.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
 - Python reference model with hand-worked cases (`model/`, `tests/`).
 - Full RTL of both levels in `rtl/`, at full size: four slices and all 34
-  SRAMs from the first synthesis.
+  SRAMs.
 - Self-checking testbench in `tb/`: eleven runs pass on the RTL at both levels,
   with 1.000 samples per cycle and a hit latency of 9 cycles. Coverage passes
-  at both levels. Mutation testing catches 28 of 30 at both levels, against
-  26 (run `mutants_1`), with the slice's own bench at its ports.
+  at both levels, in CI. Mutation testing catches 28 of 30 at both levels.
 - Four-state reset check (`scripts/four_state.sh`).
 - Sensor LEF, Liberty (SS, TT, FF) and model, SRAM simulation models.
 - Constraints for both levels in both modes (`constraints/`).
-- Flow through synthesis (OpenROAD-flow-scripts), then the project's own
-  floorplan, scan swap and stitch, power grid, global and detailed placement
-  stages, each saving a database. A gate stops placement on unmatched
-  constraints, unconstrained endpoints, illegal macros and unconnected
-  supplies (run `slice_place_gate`).
-- Early sign-off (`signoff run --early`) passes at both levels on the placed
-  databases, and both floorplan checks pass.
-- `make check` passes in a clean clone, with an empty HOME, in about 12
-  minutes on 15 cores.
-- Slice clock tree, routing, ECO, fill and GDS; the slice's whole sign-off run
-  passes 22 checks, among them routing, DRC, LVS, equivalence and power, and
-  gate-level runs pass on its synthesized and final netlists.
-- Scan shift simulation through every chain of both placed levels (run
-  `scan_shift_placed`).
+- Flow from synthesis (OpenROAD-flow-scripts) through the project's own
+  floorplan, scan swap and stitch, power grid, placement, clock tree, routing,
+  two scripted ECO rounds, fill, GDS and views, each stage saving a database.
+  A gate stops a stage on unmatched constraints, unconstrained endpoints,
+  illegal macros and unconnected supplies.
+- Early sign-off passes at both levels on the placed databases, and both
+  floorplan checks pass (they hold the die and core to the plan's area).
+- The slice's whole sign-off (run `slice_route_2`): 26 checks pass, among them
+  slack, clocks, routing, DRC, LVS, equivalence, gate-level runs, structure and
+  power.
+- Scan shift simulation through every chain of the slice's final netlist
+  (run `slice_route_2`) and of both placed levels (run `scan_shift_placed`).
+- The top to GDS and its whole sign-off run (run `top_route_2`).
 
 Open:
-- The top's own cell count (24,846 placed) is over its planned 17,000; the
-  slice (19,720) is under its planned 24,000.
-- Slice: IR drop, the last picoseconds of setup and hold, one clock-pin slew,
-  and a rebuild with the corrected scan stitch (run `slice_route_1`).
-- Top: routed to GDS with 5 router markers (run `top_route_1`); sign-off's
-  timing misses setup by 31.6 ps and hold by 14.2 ps, shift mode by 143.7 ps on
-  `rst_n` paths, and 34 pins miss the slew limit. The whole sign-off of the top
-  has not run.
-- Flat timing across the hierarchy (`scripts/flat_timing.sh` is written and
-  waits for both levels' whole runs), the scan shift simulation of the final
-  netlists, the top's gate-level runs, and RTL freeze.
+- Slice IR drop: 1.03% on VDD and 0.96% on VSS against 0.5%, at row segments
+  between macros (run `slice_route_2`). Run `slice_route_3` rebuilds the slice
+  with M5 straps at 2.7 um.
+- The top's own cell count (24,762 placed) is over its planned 17,000.
+- TOP_OPEN
 
 Every open sign-off check is listed in `signoff/pending` with its reason.
 
@@ -102,7 +99,10 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each and the project's own checks (hours) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
-| `make views-slice` | estimated slice LEF and Liberty for the top |
+| `make views-slice` | the routed slice's LEF and Liberty (SS, TT, FF, one session each) for the top |
+| `make clock-tree` | skew, insertion delay and clock-pin slew of both routed levels at SS, TT and FF |
+| `make scan-shift` | shift simulation through every chain of both final netlists |
+| `make flat-timing` | flat timing of the top with all four slices, both modes, SS and FF, from the whole sign-off runs |
 | `make picture-top` | the placed top's picture |
 | `make -f flow/slice.mk check-slice` | floorplan and scan targets of the placed slice |
 
