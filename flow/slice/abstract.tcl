@@ -14,6 +14,26 @@ set views $::env(SLICE_VIEW_DIR)
 
 write_abstract_lef -bloat_occupied_layers $views/tmu_slice.lef
 
+# The bloated obstructions end where the slice's shapes end, 1.08 um inside
+# its west edge on a placed slice, and that strip left the top's grid a
+# channel on M6 that it could not repair (PDN-0179). The top may use none of
+# the slice's layers, so every obstruction covers the whole outline.
+set die [$block getDieArea]
+set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set channel [open $views/tmu_slice.lef]
+set text [read $channel]
+close $channel
+set obs_start [string first "\n  OBS\n" $text]
+if {$obs_start < 0} { error "abstract: no OBS section in $views/tmu_slice.lef" }
+set obs_end [string first "\n  END\n" $text $obs_start]
+set obs [string range $text $obs_start $obs_end]
+regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obs $outline obs
+set text "[string range $text 0 [expr {$obs_start - 1}]]$obs[string range $text [expr {$obs_end + 1}] end]"
+set channel [open $views/tmu_slice.lef w]
+puts -nonewline $channel $text
+close $channel
+
 # ----------------------------------------------------------------------------
 # Pin table
 # ----------------------------------------------------------------------------
