@@ -94,7 +94,7 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   set inputs  [get_pins $slice/* -filter "direction == input"]
   set outputs [get_pins $slice/* -filter "direction == output"]
-  foreach {label option pins} [list into -to $inputs out_of -through $outputs] {
+  foreach {label option pins} [list into -through $inputs out_of -through $outputs] {
     set path [lindex [find_timing_paths -path_delay max $option $pins] 0]
     if {$path eq ""} {
       puts "FLAT FAIL no setup path $label $slice"
