@@ -177,8 +177,8 @@ foreach inst [$block getInsts] {
 # access the rerouted neighbours had taken (a flip-flop's SE pin in the first
 # top round, an SI pin in the slice). The cells beside every moved or added cell, within 1 um in x on
 # the same or the next rows, lose their nets' wires too, and so do the cells
-# that an earlier attempt of this round named in DRT-1231
-# (ECO_OUT.no_access, one instance name a line).
+# that an earlier attempt of any round named in DRT-1231 (eco.no_access
+# beside ECO_OUT, one instance name a line).
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {4 * $dbu}]
 set bins {}
@@ -208,7 +208,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set no_access_file $::env(ECO_OUT).no_access
+set no_access_file [file dirname $::env(ECO_OUT)]/eco.no_access
 if {[file exists $no_access_file]} {
   set channel [open $no_access_file]
   foreach name [split [string trim [read $channel]] "\n"] {
@@ -237,7 +237,7 @@ global_route -end_incremental -congestion_report_file $reports/${round}_congesti
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# On DRT-1231 the instance is written to ECO_OUT.no_access and the session
+# On DRT-1231 the instance is written to eco.no_access and the session
 # exits with 3, so that make runs the round again with its nets freed.
 if {[catch {
   detailed_route \
