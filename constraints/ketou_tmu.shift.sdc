@@ -79,21 +79,20 @@ set_output_delay {*}$apb -min 0    $apb_out
 # ----------------------------------------------------------------------------
 
 # Test mode takes both resets straight into both domains, where they stay
-# released while the chains shift. The tester drives them like any other
-# input, so each is bounded by half the shift period, the input budget of
-# every port in this mode, from the port with no input delay and without a
-# hold check. A bound of one functional period (943 ps) failed by 144 ps on
-# the routed top (run top_route_1), since rst_n fans out to every core
-# register.
+# released while the chains shift. They are bounded as asynchronous inputs,
+# from the port with no input delay and without a hold check, by 943 ps, the
+# specification's largest max delay. rst_n missed that bound by 144 ps on the
+# top of run top_route_1; a bound of half the shift period broke the limit
+# (run top_route_2), so the reset's fanout is what must change.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb  0 [get_ports presetn]
 
 # rst_n reaches the core registers and the bridge's pclk half.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn reaches the pclk registers and the bridge's core half.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 943 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # ----------------------------------------------------------------------------

@@ -138,7 +138,7 @@ reason = "read data and error are held in clk from the acknowledge toggle until 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["sensor_alarm"]
+from   = ["u_sensor.ALARM"]
 reason = "the sensor alarm is asynchronous and enters clk through tmu_sync"
 
 # ----------------------------------------------------------------------------
