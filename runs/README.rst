@@ -20,6 +20,8 @@ top_place_1         9fee100  detail place     -15.7      -61.9      +11.3       
 top_place_2         e613a09  detail place      -0.5       -0.5      +10.6         .      .      3,902.0
 slice_route_1       b44f3bc  sign-off         -2.3       -2.3       -5.6         0      0      3,314.4
 top_route_1         b44f3bc  sign-off        -31.6          .      -14.2         0      5      4,494.1
+slice_route_2       53cbbb8  sign-off         +2.6        0.0       +9.7         0      0      3,367.5
+top_route_2         43129e2  sign-off        -16.4      -80.1       +0.7         0      0      4,569.2
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -35,4 +37,6 @@ mutants_1           mutation testing at both levels and the tests it called for
 scan_shift_placed   shift simulation through every chain of both placed levels
 slice_route_1       slice clock tree, routing, ECO, GDS and its whole sign-off run
 top_route_1         top clock tree, routing and GDS, sign-off timing and routing only
+slice_route_2       slice rebuilt with the SRAM grid and two ECO rounds; whole sign-off, ir fails
+top_route_2         top on slice_route_2 to GDS, whole sign-off, flat timing, clock tree figures
 ==================  ===============================================================

@@ -29,8 +29,8 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +2.6 ps (sign-off); top TOP_SETUP | `slice_route_2`, `top_route_2` |
-| Hold, every corner | >= 0 | slice +9.7 ps at FF; top TOP_HOLD | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +2.6 ps (sign-off); top -16.4 ps (miss) | `slice_route_2`, `top_route_2` |
+| Hold, every corner | >= 0 | slice +9.7 ps at FF; top +0.7 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Cells per slice, as placed | about 24,000 | 24,922 routed (19,720 placed) | `slice_route_2` |
@@ -38,9 +38,9 @@ rests on their typical-only models, so it is an estimate.
 | Slice utilization | 56% start | 55.8% placed, 61.5% routed | `slice_route_2` |
 | SLVT share | <= 32% of cells | slice 22.7%, top 7.6% | same |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_2` |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 1.03% VDD (miss); top TOP_IR | `slice_route_2`, `top_route_2` |
-| Clock-pin slew at TT | <= 60 ps | slice 41.8 ps; top TOP_CLKSLEW | same |
-| DRC and LVS | clean | slice: 0 DRC beyond stock markers, LVS pass; top TOP_DRC | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 1.03% VDD (miss); top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_2`, `top_route_2` |
+| Clock-pin slew at TT | <= 60 ps | slice 41.8 ps; top 31.6 ps | same |
+| DRC and LVS | clean | slice: 0 DRC beyond stock markers, LVS pass; top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -76,14 +76,33 @@ Closed:
   power.
 - Scan shift simulation through every chain of the slice's final netlist
   (run `slice_route_2`) and of both placed levels (run `scan_shift_placed`).
-- The top to GDS and its whole sign-off run (run `top_route_2`).
+- The top to GDS and its whole sign-off run (run `top_route_2`); clock tree
+  figures of both routed levels (`make clock-tree`): slice skew 118 ps and
+  insertion 293 ps at SS, top 157 ps and 435 ps, clock-pin slew at TT 41.8 ps
+  and 53.1 ps (earliest to latest register arrival, so wider than sign-off's
+  skew figure).
 
 Open:
 - Slice IR drop: 1.03% on VDD and 0.96% on VSS against 0.5%, at row segments
   between macros (run `slice_route_2`). Run `slice_route_3` rebuilds the slice
   with M5 straps at 2.7 um.
 - The top's own cell count (24,762 placed) is over its planned 17,000.
-- TOP_OPEN
+- Top (run `top_route_2`): 18 of 29 checks pass, among them routing, DRC,
+  LVS, power, bench, coverage and mutants. It misses setup by 16.4 ps (a
+  hold delay cell after the merge of the fill engine and `req_data` paths),
+  port skew (62.9 ps against 47.2 ps, from the useful skew at the sample
+  register), IR drop (VSS 7.79% against 1.5%; two bump sites lie off their
+  straps), structure and slew (the old `scan_out[8]` buffer, which the
+  stitch now removes), the shift SDC's reset bound against the max-delay
+  limit, equivalence of the slices' `scan_in` pins, the RTL comparison
+  (`l2_rd_ready` and 540 registers, not diagnosed), the sensor alarm's
+  crossing entry, and gate-level runs started at all ones (a slice assertion
+  before reset). `levels` stays open while the slice misses IR.
+- Flat timing (`make flat-timing`, run `top_route_2`): setup -16.4 ps as at the
+  top; boundary setup at least 103 ps; boundary hold 22.0 ps at FF into
+  `u_slice2`, under the 25 ps margin; port hold -15.3 ps flat, because the SDC's
+  reference register lies at the mean of all registers, the slices' included.
+- Scan shift simulation of the top's final netlist has not run.
 
 Every open sign-off check is listed in `signoff/pending` with its reason.
 
