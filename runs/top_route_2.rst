@@ -121,6 +121,12 @@ DRC                         0 (63,237 stock markers not judged)
   (``u_slice1``) at FF, under the 25 ps margin of finding R9 for ``u_slice2``. Ports read hold down to -15.3 ps at SS flat,
   because the SDC's reference register is taken at the mean of every register,
   the slices' included, 54 ps before the top's own mean.
+  In shift mode, with the reset bound back at 943 ps, flat setup is -89.2 ps
+  at SS on the ``rst_n`` paths; shift FF passes.
+- Scan shift simulation of the final netlist (``scripts/scan_shift.sh
+  --levels top``): 9 chains, 2,452 flip-flops in each of chains 0 to 7
+  through the four slices and 62 in chain 8, 4,920 shift cycles, no
+  mismatch.
 
 4 Not checked
 =============

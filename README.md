@@ -74,8 +74,10 @@ Closed:
 - The slice's whole sign-off (run `slice_route_2`): 26 checks pass, among them
   slack, clocks, routing, DRC, LVS, equivalence, gate-level runs, structure and
   power.
-- Scan shift simulation through every chain of the slice's final netlist
-  (run `slice_route_2`) and of both placed levels (run `scan_shift_placed`).
+- Scan shift simulation through every chain of the final netlists of both
+  levels (runs `slice_route_2` and `top_route_2`: 9 top chains, 2,452 flops
+  in each of chains 0 to 7 through the four slices, 0 mismatches) and of both
+  placed levels (run `scan_shift_placed`).
 - The top to GDS and its whole sign-off run (run `top_route_2`); clock tree
   figures of both routed levels (`make clock-tree`): slice skew 118 ps and
   insertion 293 ps at SS, top 157 ps and 435 ps, clock-pin slew at TT 41.8 ps
@@ -102,7 +104,9 @@ Open:
   top; boundary setup at least 103 ps; boundary hold 22.0 ps at FF into
   `u_slice2`, under the 25 ps margin; port hold -15.3 ps flat, because the SDC's
   reference register lies at the mean of all registers, the slices' included.
-- Scan shift simulation of the top's final netlist has not run.
+- Shift mode: with the reset bound back at 943 ps, flat timing reads shift
+  setup -89.2 ps at SS on the `rst_n` paths (TNS -9,023 ps); the reset's
+  fanout in test mode must be buffered or pipelined.
 
 Every open sign-off check is listed in `signoff/pending` with its reason.
 
