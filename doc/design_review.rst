@@ -51,10 +51,10 @@ R5    The slice ceiling of 48,000 cells, with   high      None to the limits, be
       72,000-cell netlist pass the size check             alone move the count by half. The size    |run-top-place|
       at three times the estimate.                        is held by the cell counts at first
                                                           synthesis and placement, the outline
-                                                          derived from them, and from RTL freeze
-                                                          the floorplan checks, which hold the
-                                                          top's die and the slice's core to the
-                                                          plan's 55,404 and 10,400 um2.
+                                                          derived from them, and the floorplan
+                                                          checks, which hold the top's die and
+                                                          the slice's core to the plan's 55,404
+                                                          and 10,400 um2.
 
 R6    With all boundaries registered a credit   medium    Each slice buffers 8 lines, which         |bench-fills|
       comes back as a line after 6 + L cycles,            sustain the decode rate for L up to 8 at

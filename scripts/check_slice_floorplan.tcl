@@ -49,7 +49,7 @@ if {$utilization < $utilization_min || $utilization > $utilization_max} {
   fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization $utilization_min $utilization_max]
 }
 
-# From RTL freeze the core is held to the plan's, about 10,400 um2.
+# The core is held to the plan's, about 10,400 um2.
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "core area %.0f um2 (plan 10400 um2)" $core_area]
 if {$core_area > 10400.0} {

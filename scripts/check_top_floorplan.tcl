@@ -257,7 +257,7 @@ if {!$settings} { fail "no set_routing_layers in flow/top" } else { pass "signal
 # Die area
 # ----------------------------------------------------------------------------
 
-# From RTL freeze the die is held to the plan's, about 243 by 228 um.
+# The die is held to the plan's, about 243 by 228 um.
 set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 if {$die_area > 243.0 * 228.0} {

@@ -45,13 +45,14 @@ rests on their typical-only models, so it is an estimate.
 
 ## Status
 
-RTL freeze: declared at commit `e613a09`, the last change to `rtl/`. The
-routed runs of both levels (`slice_route_2`, `top_route_2`) called for no
-further RTL change: the Cr filter's last add, which missed setup by 31.6 ps on
-the routed top of `top_route_1`, closed by useful skew at the sample register.
-Any later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. Coverage (90% of lines and branches) runs
-in CI at both levels.
+RTL freeze: **not declared**. The last change to `rtl/` is commit `e613a09`,
+and the routed runs have not yet called for another: the Cr filter's last add,
+which missed setup by 31.6 ps on the routed top of `top_route_1`, closed by
+useful skew at the sample register. Two findings of run `top_route_2` may still
+call for RTL changes and hold the freeze back: the RTL comparison of the top
+(`l2_rd_ready` and 540 registers, not diagnosed) and the slice assertions that
+fire before reset in gate-level runs started at all ones. Coverage (90% of
+lines and branches) runs in CI at both levels.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
@@ -104,6 +105,7 @@ Open:
   top; boundary setup at least 103 ps; boundary hold 22.0 ps at FF into
   `u_slice2`, under the 25 ps margin; port hold -15.3 ps flat, because the SDC's
   reference register lies at the mean of all registers, the slices' included.
+- RTL freeze (above).
 - Shift mode: with the reset bound back at 943 ps, flat timing reads shift
   setup -89.2 ps at SS on the `rst_n` paths (TNS -9,023 ps); the reset's
   fanout in test mode must be buffered or pipelined.
