@@ -103,10 +103,16 @@ eco-slice: $(SLICE_BUILD)/5_eco.odb
 # writes round 1's database unchanged if nothing is left.
 # A round that stops on DRT-1231 exits with 3 after naming the cell, and runs
 # again with that cell's nets freed, three times at most.
-SLICE_ECO = for attempt in 1 2 3; do \
+# The instance is read from the log after the session has ended, since the
+# session's own reading of its log missed the line, which was not yet written.
+SLICE_ECO = log=$(SLICE_BUILD)/logs/$(notdir $(basename $(3))).log; \
+            for attempt in 1 2 3; do \
               $(SLICE_TIME) env ECO_IN=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) ECO_OUT=$(abspath $(3)) \
-              $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/$(notdir $(basename $(3))).log flow/slice/eco.tcl; \
-              status=$$?; [ $$status -eq 3 ] || exit $$status; \
+              $(SLICE_OPENROAD) -log $$log flow/slice/eco.tcl; \
+              status=$$?; [ $$status -eq 0 ] && exit 0; \
+              instance=$$(scripts/drt1231_instance.sh $$log) || exit $$status; \
+              echo "$$instance" >> $(SLICE_BUILD)/eco.no_access; \
+              echo "eco: DRT-1231 at $$instance, the round runs again"; \
             done; exit 1
 
 $(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb flow/common/kit.tcl

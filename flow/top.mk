@@ -120,7 +120,10 @@ TOP_ECO = cd $(TOP_DIR) && for attempt in 1 2 3; do \
             ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
             SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
             openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(3)).log flow/top/eco.tcl; \
-            status=$$?; [ $$status -eq 3 ] || exit $$status; \
+            status=$$?; [ $$status -eq 0 ] && exit 0; \
+            instance=$$(scripts/drt1231_instance.sh $(basename $(3)).log) || exit $$status; \
+            echo "$$instance" >> $(TOP_BUILD)/eco.no_access; \
+            echo "eco: DRT-1231 at $$instance, the round runs again"; \
           done; exit 1
 
 $(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb
