@@ -101,9 +101,23 @@ module tmu_payload_buffer
 
   assign credit = credit_q;
 
+  // Checks wait for the first reset, because the registers power up at
+  // random and the first edges can come before the reset reaches this block.
+  // The key is written at reset, so a random start arms them once in 65,536.
+  // It has no other load and is removed in synthesis.
+  localparam logic [15:0] ARMED_KEY = 16'hA5C3;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_key <= ARMED_KEY;
+    end
+  end
+
   // The top sends a line only against a credit
   always @(posedge clk) begin
-    if (rst_n && line_valid) begin
+    if (rst_n && check_key == ARMED_KEY && line_valid) begin
       assert (count < (INDEX_W + 1)'(PAYLOAD_LINES));
       assert (!start);
     end

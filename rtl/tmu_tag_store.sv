@@ -124,9 +124,23 @@ module tmu_tag_store
     hit_slot <= match_slot;
   end
 
+  // Checks wait for the first reset, because the registers power up at
+  // random and the first edges can come before the reset reaches this block.
+  // The key is written at reset, so a random start arms them once in 65,536.
+  // It has no other load and is removed in synthesis.
+  localparam logic [15:0] ARMED_KEY = 16'hA5C3;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_key <= ARMED_KEY;
+    end
+  end
+
   // A key can hold at most one entry
   always @(posedge clk) begin
-    if (rst_n && lookup_valid) begin
+    if (rst_n && check_key == ARMED_KEY && lookup_valid) begin
       assert ((match & (match - 1'b1)) == '0);
     end
   end

@@ -203,10 +203,24 @@ module tmu_tile_decoder
 
   assign fill_done      = write_fire && (pixel_subblock == 5'(SUBBLOCKS - 1));
 
+  // Checks wait for the first reset, because the registers power up at
+  // random and the first edges can come before the reset reaches this block.
+  // The key is written at reset, so a random start arms them once in 65,536.
+  // It has no other load and is removed in synthesis.
+  localparam logic [15:0] ARMED_KEY = 16'hA5C3;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_key <= ARMED_KEY;
+    end
+  end
+
   // Older hits read the victim for two cycles after fl_start. The decoder
   // must be empty at fl_start, and refilling its window takes longer than that.
   always @(posedge clk) begin
-    if (rst_n && fill_start) begin
+    if (rst_n && check_key == ARMED_KEY && fill_start) begin
       assert (!pixel_valid && !pixels_valid);
     end
   end
