@@ -3,7 +3,7 @@
 # Sign-off configuration of the Ketou-TMU top level
 # ============================================================================
 
-include  = "signoff/ketou_tmu.limits.toml"
+include  = ["signoff/ketou_tmu.limits.toml", "signoff/ketou_tmu.bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -71,9 +71,9 @@ lib  = { SS = "build/tmu_slice/views/tmu_slice_SS.lib", TT = "build/tmu_slice/vi
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage  = "layout"
-reason = "flip-flops are swapped to scan cells and stitched into chains after placement"
+reason = "flip-flops are swapped to scan cells and stitched into chains after placement, and each slice's scan inputs are rewired from their tie to the end of the chain before it"
 
 # ----------------------------------------------------------------------------
 # Netlist structure
@@ -145,27 +145,5 @@ reason = "the sensor alarm is asynchronous and enters clk through tmu_sync"
 # Power
 # ----------------------------------------------------------------------------
 
-# Bumps on the planned 243 x 228 um die, 50 um apart for each rail. The VDD
-# site at the die centre is given to VDD_SENSE, whose bump lies over the
-# sensor. Each point must sit on an M9 strap of its own net.
 [power]
 workload = "test=workload,seed=1"
-
-[power.sources]
-VDD = [
-  ["M9",  21.5,  14.0], ["M9",  21.5,  64.0], ["M9",  21.5, 114.0], ["M9",  21.5, 164.0],
-  ["M9",  21.5, 214.0], ["M9",  71.5,  14.0], ["M9",  71.5,  64.0], ["M9",  71.5, 114.0],
-  ["M9",  71.5, 164.0], ["M9",  71.5, 214.0], ["M9", 121.5,  14.0], ["M9", 121.5,  64.0],
-  ["M9", 121.5, 164.0], ["M9", 121.5, 214.0], ["M9", 171.5,  14.0], ["M9", 171.5,  64.0],
-  ["M9", 171.5, 114.0], ["M9", 171.5, 164.0], ["M9", 171.5, 214.0], ["M9", 221.5,  14.0],
-  ["M9", 221.5,  64.0], ["M9", 221.5, 114.0], ["M9", 221.5, 164.0], ["M9", 221.5, 214.0],
-]
-VSS = [
-  ["M9",  46.5,  39.0], ["M9",  46.5,  89.0], ["M9",  46.5, 139.0], ["M9",  46.5, 189.0],
-  ["M9",  96.5,  39.0], ["M9",  96.5,  89.0], ["M9",  96.5, 139.0], ["M9",  96.5, 189.0],
-  ["M9", 146.5,  39.0], ["M9", 146.5,  89.0], ["M9", 146.5, 139.0], ["M9", 146.5, 189.0],
-  ["M9", 196.5,  39.0], ["M9", 196.5,  89.0], ["M9", 196.5, 139.0], ["M9", 196.5, 189.0],
-]
-VDD_SENSE = [
-  ["M9", 121.5, 114.0],
-]

@@ -78,7 +78,10 @@ proc register_spread_ps {corner} {
 # Slice boundary paths are one wire and a cell or two long, and they need
 # 25 ps of hold slack where the rest of the top needs a few. repair_timing
 # takes one margin for all paths, so the boundary endpoints that stay under
-# 25 ps get a delay cell in front of them, one a round, at both corners.
+# 30 ps get a delay cell in front of them, one a round, at both corners.
+# Flat timing read the boundary hold into u_slice2 at 22.0 ps where the top
+# with the slice's view read over 25 ps (run top_route_2), so the top keeps
+# 5 ps more.
 # Path ends are freed by the next search, so each search is read at once.
 proc boundary_endpoints {margin_ps} {
   set inputs  [get_pins -of_objects [get_cells u_slice*] -filter "direction == input"]
@@ -121,8 +124,8 @@ proc repair_hold {margin_ps parasitics} {
   repair_timing -hold -hold_margin $margin_ps -max_buffer_percent 20
   set_dont_use $delay_cells
   for {set round 1} {$round <= 4} {incr round} {
-    set pins [boundary_endpoints 25]
-    puts "boundary hold round $round: [llength $pins] endpoints under 25 ps"
+    set pins [boundary_endpoints 30]
+    puts "boundary hold round $round: [llength $pins] endpoints under 30 ps"
     if {![llength $pins]} break
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set index 0

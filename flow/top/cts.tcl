@@ -232,13 +232,39 @@ estimate_parasitics -placement
 set groups [group_arrivals $block]
 set ungated [mean_of [dict get $groups ""]]
 set gate_stage_ps 15.0
+set gate_delays {}
 dict for {gate_name times} $groups {
   if {$gate_name eq ""} continue
   set count [expr {round(($ungated - [mean_of $times]) / $gate_stage_ps)}]
   if {$count < 1} continue
   set gate     [$block findInst $gate_name]
   set gate_pin [$gate findITerm CLK]
-  build_branch $block ${gate_name}_delay [$gate_pin getNet] [list $gate_pin] $count [$gate getLocation]
+  set cells    [build_branch $block ${gate_name}_delay [$gate_pin getNet] [list $gate_pin] $count [$gate getLocation]]
+  dict set gate_delays $gate_name [list $count $cells [mean_of $times]]
+}
+
+# A stage took 20 to 25 ps, not 15, so the Cr and Cb filters' groups ended
+# 24 ps late on the top of run top_route_2, and their last add then needed
+# useful skew at the output FIFO. Each chain is built again once with the
+# stage delay that it showed.
+estimate_parasitics -placement
+set groups [group_arrivals $block]
+set ungated [mean_of [dict get $groups ""]]
+dict for {gate_name entry} $gate_delays {
+  lassign $entry count cells before
+  set stage [expr {([mean_of [dict get $groups $gate_name]] - $before) / $count}]
+  if {$stage <= 0} continue
+  set better [expr {max(0, round(($ungated - $before) / $stage))}]
+  if {$better == $count} continue
+  set gate     [$block findInst $gate_name]
+  set gate_pin [$gate findITerm CLK]
+  set source   [[[lindex $cells 0] findITerm A] getNet]
+  remove_branch $cells [list $gate_pin]
+  $gate_pin connect $source
+  if {$better > 0} {
+    build_branch $block ${gate_name}_delay [$gate_pin getNet] [list $gate_pin] $better [$gate getLocation]
+  }
+  puts [format "cts: %s takes %d delay stages in place of %d (%.1f ps a stage)" $gate_name $better $count $stage]
 }
 
 estimate_parasitics -placement
@@ -352,7 +378,10 @@ foreach iterm $slice_pins {
 # u_output_fifo.sample 32 ps late at SS, with every cell on the path already
 # SLVT, while every path out of that register (to smp_data and the FIFO
 # entries) had at least 140 ps of setup slack. Its clock pins are moved later
-# by two buffers in front of each leaf net's share of them, ahead of repair.
+# by a buffer in front of each leaf net's share of them, ahead of repair.
+# Two buffers put the register 62.9 ps after the port registers' mean on the
+# top of run top_route_2, over the skew limit of 47.2 ps, since it drives
+# smp_data.
 set skew_loads {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_output_fifo\.sample\\?\[} [$inst getName]]} continue
@@ -365,7 +394,7 @@ set before [mean_clock_arrival clk SS]
 set index 0
 dict for {net_name loads} $skew_loads {
   lassign [[lindex $loads 0] getAvgXY] found x y
-  build_branch $block sample_skew_$index [$block findNet $net_name] $loads 2 [list $x $y]
+  build_branch $block sample_skew_$index [$block findNet $net_name] $loads 1 [list $x $y]
   incr index
 }
 detailed_placement

@@ -128,6 +128,42 @@ foreach {pin slew} [clock_pins_over 64e-12] {
 }
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold repair can put a delay cell where a setup path shares the hold path
+# (an HB4 after the request queue's entry mux cost issue_data 114 ps at SS in
+# run top_route_2). Each delay cell on a path under the setup margin takes the
+# next smaller size while the hold slack through it stays over the margin.
+set smaller_delay {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+set delay_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -scenes $scene_ss -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path_end points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(HB[1-4]xp67)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavor]} {
+        dict set candidates [$inst getName] [list $inst $size $flavor [get_property $point pin]]
+      }
+    }
+  }
+  set changed_this_pass 0
+  dict for {name entry} $candidates {
+    lassign $entry inst size flavor pin
+    if {![dict exists $smaller_delay $size]} continue
+    set old_master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $smaller_delay $size]$flavor]
+    if {[get_property $pin slack_min] < $hold_margin + 2} {
+      $inst swapMaster $old_master
+      continue
+    }
+    incr delay_swaps
+    incr changed_this_pass
+  }
+  if {!$changed_this_pass} break
+}
+puts "eco: $delay_swaps delay cells made smaller on setup paths"
 # The boundary rounds of repair_hold estimate the parasitics again after each
 # round. A routed database read in a new session has no global route to
 # estimate from, so they use the placement estimate.

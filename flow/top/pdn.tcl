@@ -32,16 +32,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSE
 # whole die, and the slices' M6 pins join them through the M7 straps.
 # Stacked vias from M6 straight to M9 left spine straps without a via, and
 # pdngen then stopped in channel repair (PDN-0179), so M7 carries sparse
-# straps at 10% of its tracks. The M9 pitch of 12.5 um puts a strap of each
-# rail under every bump of the 50 um bump grid.
+# straps at 10% of its tracks. M8 and M9 carry straps of 1.8 um, under the
+# deck's 2 um limit, at a pitch of 6 um, because the straps of 1.6 um at
+# 10.8 and 12.5 um dropped VSS by 7.8% on the top of run top_route_2.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.0   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.0   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 2.0   -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.200 -pitch 6.0  -offset 2.0   -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.200 -pitch 6.0  -offset 2.0   -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -180,32 +181,59 @@ odb::dbBox_create $sense_pin [$sense_strap getTechLayer] \
   [$sense_strap xMin] [$sense_strap yMin] [$sense_strap xMax] [$sense_strap yMax]
 $sense_pin setPlacementStatus FIRM
 
-# VDD and VSS bumps stand on their M9 straps, each rail on a 50 um grid and
-# the two rails offset by half a pitch. None is placed within 15 um of the
-# VDD_SENSE bump.
-set dbu       [$block getDbUnitsPerMicron]
-set sense_x   [expr {([$sense_strap xMin] + [$sense_strap xMax]) / 2.0 / $dbu}]
-set sense_y   [expr {([$sense_strap yMin] + [$sense_strap yMax]) / 2.0 / $dbu}]
-set strap_x   {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach sbox [$swire getWires] {
-    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
-      lappend strap_x [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
+# Bumps stand on a 40 um grid for each rail, VSS offset from VDD by half a
+# pitch in both directions, and none within 15 um of the VDD_SENSE bump. A
+# bump joins every M9 strap of its net under its 16 um pad, so each one is
+# written as points on those straps, 4 um apart along them, where metal of
+# the net lies under the point. sign-off's power sources are these points.
+set dbu      [$block getDbUnitsPerMicron]
+set sense_x  [expr {([$sense_strap xMin] + [$sense_strap xMax]) / 2.0 / $dbu}]
+set sense_y  [expr {([$sense_strap yMin] + [$sense_strap yMax]) / 2.0 / $dbu}]
+set m9_boxes {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+      dict lappend m9_boxes $net_name [list [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox yMin] / double($dbu)}] \
+                                            [expr {[$sbox xMax] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]]
     }
   }
 }
-set first_x    [tcl::mathfunc::min {*}$strap_x]
+
+proc on_metal {boxes x y} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 + 0.8 && $x <= $x2 - 0.8 && $y >= $y1 + 0.8 && $y <= $y2 - 0.8} { return 1 }
+  }
+  return 0
+}
+
 set die        [$block getDieArea]
 set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
+set bump_pitch 40.0
+set pad_half   8.0
 set bump_file  [open $build_dir/bumps.txt w]
-puts $bump_file [format "%-10s %10s %10s" net x_um y_um]
-puts $bump_file [format "%-10s %10.3f %10.3f" VDD_SENSE $sense_x $sense_y]
-foreach {net x_start y_start} [list VDD $first_x 14.0 VSS [expr {$first_x + 31.25}] 39.0] {
-  for {set x $x_start} {$x < $die_width - 2} {set x [expr {$x + 50}]} {
-    for {set y $y_start} {$y < $die_height - 2} {set y [expr {$y + 50}]} {
+puts $bump_file [format "%-10s %10s %10s %10s %10s" net bump_x bump_y point_x point_y]
+puts $bump_file [format "%-10s %10.3f %10.3f %10.3f %10.3f" VDD_SENSE $sense_x $sense_y $sense_x $sense_y]
+foreach {net_name x_start y_start} {VSS 18.0 12.0 VDD 38.0 32.0} {
+  set centres [lsort -real -unique [lmap box [dict get $m9_boxes $net_name] {
+    expr {round(([lindex $box 0] + [lindex $box 2]) * 500.0) / 1000.0}
+  }]]
+  for {set x $x_start} {$x < $die_width - $pad_half} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y_start} {$y < $die_height - $pad_half} {set y [expr {$y + $bump_pitch}]} {
       if {hypot($x - $sense_x, $y - $sense_y) < 15} continue
-      puts $bump_file [format "%-10s %10.3f %10.3f" $net $x $y]
+      set points 0
+      foreach centre $centres {
+        if {abs($centre - $x) > $pad_half} continue
+        foreach step {-6 -2 2 6} {
+          set point_y [expr {$y + $step}]
+          if {![on_metal [dict get $m9_boxes $net_name] $centre $point_y]} continue
+          puts $bump_file [format "%-10s %10.3f %10.3f %10.3f %10.3f" $net_name $x $y $centre $point_y]
+          incr points
+        }
+      }
+      if {!$points} { error "the $net_name bump at $x $y has no M9 strap of its net under its pad" }
     }
   }
 }
