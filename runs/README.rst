@@ -22,6 +22,7 @@ slice_route_1       b44f3bc  sign-off         -2.3       -2.3       -5.6        
 top_route_1         b44f3bc  sign-off        -31.6          .      -14.2         0      5      4,494.1
 slice_route_2       53cbbb8  sign-off         +2.6        0.0       +9.7         0      0      3,367.5
 top_route_2         43129e2  sign-off        -16.4      -80.1       +0.7         0      0      4,569.2
+slice_route_3       1789c77  sign-off         -3.2       -3.2       +9.2         0      0      3,367.4
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -39,4 +40,5 @@ slice_route_1       slice clock tree, routing, ECO, GDS and its whole sign-off r
 top_route_1         top clock tree, routing and GDS, sign-off timing and routing only
 slice_route_2       slice rebuilt with the SRAM grid and two ECO rounds; whole sign-off, ir fails
 top_route_2         top on slice_route_2 to GDS, whole sign-off, flat timing, clock tree figures
+slice_route_3       slice with core M5 straps at 2.7 um; whole sign-off, slack and ir fail
 ==================  ===============================================================

@@ -9,15 +9,17 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 the analog team's thermal sensor as a black box.
 
 The design is **not signed off**. Both levels are routed to GDS and have been
-through the whole sign-off. The slice (run `slice_route_2`) passes 26 of its
-27 checks and misses only static IR drop, 1.03% against its 0.5% share; a
-rebuild with denser M5 straps (run `slice_route_3`) is the fix under way. The
-top (run `top_route_2`) is built on that slice; its whole run is recorded in
-`runs/top_route_2.rst` (see Status).
+through the whole sign-off. The slice (run `slice_route_3`, M5 straps at
+2.7 um) passes 26 of its 28 checks and misses setup by 3.2 ps on one reset
+input path and VDD drop by 0.061 points (0.561% against its 0.5% share). The
+last routed top (run `top_route_2`) is built on the previous slice
+(`slice_route_2`); its whole run is recorded in `runs/top_route_2.rst`. The
+top's fixes for that run are in the flow, and its rebuild on `slice_route_3`
+has not finished (see Status).
 
 ![Routed slice](doc/images/tmu_slice_routed.png)
 
-The routed slice of run `slice_route_2`: the eight SRAMs along the north edge
+The routed slice of run `slice_route_3`: the eight SRAMs along the north edge
 and the decoder and read path below them.
 
 ## Targets and results
@@ -29,30 +31,32 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +2.6 ps (sign-off); top -16.4 ps (miss) | `slice_route_2`, `top_route_2` |
-| Hold, every corner | >= 0 | slice +9.7 ps at FF; top +0.7 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice -3.2 ps (miss); top -16.4 ps (miss) | `slice_route_3`, `top_route_2` |
+| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +0.7 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
-| Cells per slice, as placed | about 24,000 | 24,922 routed (19,720 placed) | `slice_route_2` |
+| Cells per slice, as placed | about 24,000 | 24,919 routed (19,720 placed) | `slice_route_3` |
 | Top's own cells, as placed | about 17,000 | 24,762 placed (over, see `top_place_1`) | `top_route_2` |
 | Slice utilization | 56% start | 55.8% placed, 61.5% routed | `slice_route_2` |
 | SLVT share | <= 32% of cells | slice 22.7%, top 7.6% | same |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_2` |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 1.03% VDD (miss); top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_2`, `top_route_2` |
-| Clock-pin slew at TT | <= 60 ps | slice 41.8 ps; top 31.6 ps | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.561% VDD (miss), 0.487% VSS; top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_3`, `top_route_2` |
+| Clock-pin slew at TT | <= 60 ps | slice 40.6 ps; top 31.6 ps | same |
 | DRC and LVS | clean | slice: 0 DRC beyond stock markers, LVS pass; top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
 
-RTL freeze: **not declared**. The last change to `rtl/` is commit `e613a09`,
-and the routed runs have not yet called for another: the Cr filter's last add,
-which missed setup by 31.6 ps on the routed top of `top_route_1`, closed by
-useful skew at the sample register. Two findings of run `top_route_2` may still
-call for RTL changes and hold the freeze back: the RTL comparison of the top
-(`l2_rd_ready` and 540 registers, not diagnosed) and the slice assertions that
-fire before reset in gate-level runs started at all ones. Coverage (90% of
-lines and branches) runs in CI at both levels.
+RTL freeze: **not declared**. The last functional change to `rtl/` is commit
+`e613a09`. The slices' assertions now wait for a 16-bit key that reset
+writes, because in the top's gate-level runs from random register starts
+(seed 3) they fired at time 0, before any reset had reached the slices; a
+run of the top's gatesim check on the netlists of `top_route_2` then passed
+all 22 runs. The key has no load and leaves the netlists unchanged. One
+finding of run `top_route_2` may still call for an RTL change and holds the
+freeze back: the RTL comparison of the top (`l2_rd_ready` and 540 registers,
+not diagnosed). Coverage (90% of lines and branches) runs in CI at both
+levels.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
@@ -72,9 +76,9 @@ Closed:
   illegal macros and unconnected supplies.
 - Early sign-off passes at both levels on the placed databases, and both
   floorplan checks pass (they hold the die and core to the plan's area).
-- The slice's whole sign-off (run `slice_route_2`): 26 checks pass, among them
-  slack, clocks, routing, DRC, LVS, equivalence, gate-level runs, structure and
-  power.
+- The slice's whole sign-off (run `slice_route_3`): 26 checks pass, among them
+  clocks, routing, DRC, LVS, equivalence, RTL comparison, gate-level runs,
+  structure and power.
 - Scan shift simulation through every chain of the final netlists of both
   levels (runs `slice_route_2` and `top_route_2`: 9 top chains, 2,452 flops
   in each of chains 0 to 7 through the four slices, 0 mismatches) and of both
@@ -86,9 +90,17 @@ Closed:
   skew figure).
 
 Open:
-- Slice IR drop: 1.03% on VDD and 0.96% on VSS against 0.5%, at row segments
-  between macros (run `slice_route_2`). Run `slice_route_3` rebuilds the slice
-  with M5 straps at 2.7 um.
+- Slice (run `slice_route_3`): setup -3.2 ps at SS on `rst_n` into the
+  pointer's clock gate enable, which the flow read at +8.4 ps; VDD drop 0.561%
+  against 0.5% at the SRAM clock buffers (VSS passes at 0.487%).
+- Top rebuild on `slice_route_3` with the fixes for run `top_route_2`: 1.8 um
+  M8 and M9 straps at 6 um and bumps on a 40 um grid for each rail, each as a
+  16 um pad (`signoff/ketou_tmu.bumps.toml`, written by
+  `scripts/bump_sources.py` from the grid's `bumps.txt`); one useful-skew
+  buffer at the sample register; clock gate delay chains built again at
+  their measured stage delay; smaller delay cells on setup paths in the ECO;
+  a 30 ps boundary hold margin; the slices' `scan_in` pins listed as inserted.
+  The rebuild had reached placement when this was written and has no result.
 - The top's own cell count (24,762 placed) is over its planned 17,000.
 - Top (run `top_route_2`): 18 of 29 checks pass, among them routing, DRC,
   LVS, power, bench, coverage and mutants. It misses setup by 16.4 ps (a
