@@ -52,7 +52,10 @@ RTL freeze: **not declared**. The last functional change to `rtl/` is commit
 writes, because in the top's gate-level runs from random register starts
 (seed 3) they fired at time 0, before any reset had reached the slices; a
 run of the top's gatesim check on the netlists of `top_route_2` then passed
-all 22 runs. The key has no load and leaves the netlists unchanged. One
+all 22 runs. The key has no load and synthesis removes it. The slice's RTL
+comparison of run `slice_route_3` passes against this RTL, although a fresh
+synthesis of the slice in the CI run gave 19,973 cells against that run's
+20,152, with the same 3,750 flip-flops (not yet explained). One
 finding of run `top_route_2` may still call for an RTL change and holds the
 freeze back: the RTL comparison of the top (`l2_rd_ready` and 540 registers,
 not diagnosed). Coverage (90% of lines and branches) runs in CI at both
