@@ -23,6 +23,7 @@ top_route_1         b44f3bc  sign-off        -31.6          .      -14.2        
 slice_route_2       53cbbb8  sign-off         +2.6        0.0       +9.7         0      0      3,367.5
 top_route_2         43129e2  sign-off        -16.4      -80.1       +0.7         0      0      4,569.2
 slice_route_3       1789c77  sign-off         -3.2       -3.2       +9.2         0      0      3,367.4
+top_route_3         f9a85db  detail route    -38.3     -389.3       -0.3         0      0            .
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -41,4 +42,5 @@ top_route_1         top clock tree, routing and GDS, sign-off timing and routing
 slice_route_2       slice rebuilt with the SRAM grid and two ECO rounds; whole sign-off, ir fails
 top_route_2         top on slice_route_2 to GDS, whole sign-off, flat timing, clock tree figures
 slice_route_3       slice with core M5 straps at 2.7 um; whole sign-off, slack and ir fail
+top_route_3         top on slice_route_3 with the new bump grid; stopped in ECO round 1
 ==================  ===============================================================

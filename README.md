@@ -15,7 +15,7 @@ input path and VDD drop by 0.061 points (0.561% against its 0.5% share). The
 last routed top (run `top_route_2`) is built on the previous slice
 (`slice_route_2`); its whole run is recorded in `runs/top_route_2.rst`. The
 top's fixes for that run are in the flow, and its rebuild on `slice_route_3`
-has not finished (see Status).
+(run `top_route_3`) has reached detailed routing (see Status).
 
 ![Routed slice](doc/images/tmu_slice_routed.png)
 
@@ -103,7 +103,10 @@ Open:
   buffer at the sample register; clock gate delay chains built again at
   their measured stage delay; smaller delay cells on setup paths in the ECO;
   a 30 ps boundary hold margin; the slices' `scan_in` pins listed as inserted.
-  The rebuild had reached placement when this was written and has no result.
+  The rebuild (run `top_route_3`) routed with 0 violations at -38.3 ps of
+  setup in the flow's timing and was stopped in its first ECO round, so it
+  has no sign-off result; its stages up to routing are saved for the next
+  round.
 - The top's own cell count (24,762 placed) is over its planned 17,000.
 - Top (run `top_route_2`): 18 of 29 checks pass, among them routing, DRC,
   LVS, power, bench, coverage and mutants. It misses setup by 16.4 ps (a
