@@ -57,8 +57,13 @@ comparison of run `slice_route_3` passes against this RTL, although a fresh
 synthesis of the slice in the CI run gave 19,973 cells against that run's
 20,152, with the same 3,750 flip-flops (not yet explained). One
 finding of run `top_route_2` may still call for an RTL change and holds the
-freeze back: the RTL comparison of the top (`l2_rd_ready` and 540 registers,
-not diagnosed). Coverage (90% of lines and branches) runs in CI at both
+freeze back: the RTL comparison of the top (`l2_rd_ready` and 540 registers).
+Its cause is register pairing, not function: synthesis re-encodes the fill
+engine's `state` and `fill_slice` one-hot and merges equal registers
+(`slice_rst_n[3:0]` with `rd_ready_q` among them), and a Verilator
+co-simulation of the RTL against `synth.v` found no output difference. The
+fix, `fsm_encoding = "none"` on those two registers and kept reset copies,
+is an RTL change that has not been built. Coverage (90% of lines and branches) runs in CI at both
 levels.
 
 Closed:
