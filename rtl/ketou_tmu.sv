@@ -68,9 +68,10 @@ module ketou_tmu
   );
 
   // Each slice takes its own copy, placed at its pins. Synthesis must keep
-  // the four registers apart, because it would otherwise merge them.
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {4{core_rst_n}};
+  // the four registers apart, because it would otherwise merge them: keep
+  // holds only on a one-bit process, so each copy has its own.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
+    (* keep *) always_ff @(posedge clk) slice_rst_n[slice] <= core_rst_n;
   end
 
   // ==========================================================================

@@ -84,11 +84,13 @@ module tmu_fill_engine
   // Fill bookkeeping
   // ==========================================================================
 
-  header_state_t state;
+  // Both state registers keep their binary encoding in synthesis, so that
+  // the netlist pairs with the RTL register by register.
+  (* fsm_encoding = "none" *) header_state_t state;
   logic [1:0]    settle;
   logic [3:0]    to_start;
   logic [3:0]    active;
-  logic [1:0]    fill_slice;
+  (* fsm_encoding = "none" *) logic [1:0] fill_slice;
   logic [3:0]    start_now;
   logic [1:0]    first_pending;
 
@@ -416,13 +418,21 @@ module tmu_fill_engine
                           & active[slice];
   end
 
+  // Kept apart: synthesis would otherwise merge it with the top's reset
+  // copies, which load the same value.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_ready_q <= 1'b0;
+    end else begin
+      rd_ready_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_ready_q    <= 1'b0;
       fl_line_valid <= '0;
       header_line   <= 1'b0;
     end else begin
-      rd_ready_q    <= 1'b1;
       fl_line_valid <= deliver;
       header_line   <= line_fire & head_header;
     end
