@@ -94,6 +94,16 @@ kit_extract $build/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/final.spef
 }
+# The SDC counts port budgets from the registers' mean clock arrival as it
+# stands when the SDC is read. Read again once the parasitics are in, it
+# takes the reference register that sign-off takes: on the slice of run
+# slice_route_3, the first reading put rst_n 7.7 ps ahead of sign-off's. The
+# SPEF is read once more, since the SDC's set_load follows it.
+read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
 
 puts "============================================================"
 puts "Timing: final, extracted"

@@ -20,6 +20,16 @@ set_propagated_clock [all_clocks]
 foreach corner $top_corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The SDC counts port budgets from the registers' mean clock arrival as it
+# stands when the SDC is read. Read again once the parasitics are in, it
+# takes the reference register that sign-off takes: on the slice of run
+# slice_route_3, the first reading put rst_n 7.7 ps ahead of sign-off's. The
+# SPEF is read once more, since the SDC's set_load follows it.
+read_sdc $project_root/constraints/ketou_tmu.func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $top_corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set block [ord::get_db_block]
 set round [file rootname [file tail $::env(ECO_OUT)]]
 report_check_types -max_slew -max_capacitance -violators > $build_dir/${round}_before.rpt
