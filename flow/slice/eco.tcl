@@ -40,6 +40,16 @@ set reports $::env(SLICE_BUILD)/reports
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The SDC counts port budgets from the registers' mean clock arrival as it
+# stands when the SDC is read. Read again once the parasitics are in, it
+# takes the reference register that sign-off takes: on the slice of run
+# slice_route_3, the first reading put rst_n 7.7 ps ahead of sign-off's. The
+# SPEF is read once more, since the SDC's set_load follows it.
+read_sdc $::env(PROJECT_ROOT)/constraints/tmu_slice.func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set round [file rootname [file tail $::env(ECO_OUT)]]
 report_check_types -max_slew -max_capacitance -violators > $reports/${round}_before.rpt
 
@@ -60,6 +70,63 @@ proc clock_pins_over {limit} {
   return $over
 }
 
+# Each SRAM's clock buffer sits beside the SRAM's clock pins, at a row end
+# by the macro's halo, where the core grid has no M5 strap, and its current
+# runs along the 18 nm M1 and M2 rails to the nearest one. Sign-off read the
+# worst VDD drop of run slice_route_3 (0.561%) at clkbuf_sram_3, 2.0 um from
+# the nearest core strap. A buffer more than 0.6 um from the nearest VDD
+# strap of the core grid moves along its row to sit centred on it. Core
+# straps are the VDD M5 straps outside every macro's halo; the macros' own
+# straps join only M4 and M6. Returns {instance x} for each move, in DBU.
+proc sram_buffer_moves {block} {
+  set halo 2000
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M5" || [$box getDY] < [$box getDX]} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_x [lindex [$row getOrigin] 0]
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach strap $straps {
+      lassign $strap sx y_low y_high
+      if {$y < $y_low || $y > $y_high} continue
+      set inside 0
+      foreach macro $macros {
+        lassign $macro mx0 my0 mx1 my1
+        if {$sx >= $mx0 && $sx <= $mx1 && $y >= $my0 && $y <= $my1} { set inside 1; break }
+      }
+      if {$inside} continue
+      if {$best eq "" || abs($sx - $x) < abs($best - $x)} { set best $sx }
+    }
+    if {$best eq ""} { error "eco: no core VDD strap over [$inst getName]" }
+    if {abs($best - $x) <= 600} continue
+    set x_low [expr {$best - [$box getDX] / 2}]
+    set x_low [expr {$row_x + round(double($x_low - $row_x) / $site_width) * $site_width}]
+    lappend moves $inst $x_low
+  }
+  return $moves
+}
+
 set scene_ss [sta::find_scene SS]
 set scene_ff [sta::find_scene FF]
 set work [list \
@@ -67,10 +134,12 @@ set work [list \
   cap       [sta::max_capacitance_violation_count] \
   clock     [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}] \
   setup_ps  [expr {1e12 * [sta::worst_slack_scene $scene_ss max]}] \
-  hold_ps   [expr {1e12 * min([sta::worst_slack_scene $scene_ss min], [sta::worst_slack_scene $scene_ff min])}]]
+  hold_ps   [expr {1e12 * min([sta::worst_slack_scene $scene_ss min], [sta::worst_slack_scene $scene_ff min])}] \
+  sram_off  [expr {[llength [sram_buffer_moves $block]] / 2}]]
 puts "eco: $round starts from $work"
 if {[dict get $work slew] == 0 && [dict get $work cap] == 0 && [dict get $work clock] == 0 \
-    && [dict get $work setup_ps] >= $setup_margin - 3 && [dict get $work hold_ps] >= $hold_margin - 3} {
+    && [dict get $work setup_ps] >= $setup_margin - 3 && [dict get $work hold_ps] >= $hold_margin - 3 \
+    && [dict get $work sram_off] == 0} {
   puts "eco: $round has nothing to repair and writes its input unchanged"
   write_db $::env(ECO_OUT)
   exit 0
@@ -95,6 +164,18 @@ foreach net [$block getNets] {
 
 # Without the stage's layer ranges a rerouted clock net can drop to M2 and
 # M3, which raised a leaf's clock slew from 62 to 76 ps in the first round.
+# The SRAM clock buffers move first, held FIRM through legalization so that
+# their neighbours make room.
+set sram_moved {}
+foreach {inst x} [sram_buffer_moves $block] {
+  lassign [$inst getLocation] old_x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend sram_moved $inst
+  puts [format "eco: %s moves from x %.3f to %.3f um, onto a VDD strap" [$inst getName] \
+    [expr {$old_x / 1000.0}] [expr {$x / 1000.0}]]
+}
+
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
@@ -152,6 +233,9 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization 72
 repair_timing -hold -hold_margin $hold_margin -max_utilization 72
 detailed_placement
 check_placement -verbose
+foreach inst $sram_moved {
+  $inst setPlacementStatus PLACED
+}
 
 # Every net that gained or lost a pin, or touches a cell that was added or
 # moved, loses its wires and is routed again.
