@@ -111,8 +111,12 @@ set_output_delay {*}$apb -min 0    [get_ports {scan_out[8]}]
 
 # Both resets are asynchronous, so their bound below counts from the port
 # with no input delay.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb  0 [get_ports presetn]
+# The zero input delay counts from each clock's ideal edge, not from the
+# reference register of the port budgets: from there it put the registers'
+# mean clock latency (464 ps at SS on the top of run top_route_2) ahead of
+# a path whose bound ignores clock latency.
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n is asserted asynchronously and released through its synchronizer,
 # so its path is bounded to one core period and carries no hold check.

@@ -81,11 +81,15 @@ set_output_delay {*}$apb -min 0    $apb_out
 # Test mode takes both resets straight into both domains, where they stay
 # released while the chains shift. They are bounded as asynchronous inputs,
 # from the port with no input delay and without a hold check, by 943 ps, the
-# specification's largest max delay. rst_n missed that bound by 144 ps on the
-# top of run top_route_1; a bound of half the shift period broke the limit
-# (run top_route_2), so the reset's fanout is what must change.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb  0 [get_ports presetn]
+# specification's largest max delay. rst_n missed that bound by 89.2 ps in
+# the flat timing of run top_route_2, on paths that started 464 ps late (see
+# below); a bound of half the shift period broke the limit.
+# The zero input delay counts from each clock's ideal edge, not from the
+# reference register of the port budgets: from there it put the registers'
+# mean clock latency (464 ps at SS on the top of run top_route_2) ahead of
+# a path whose bound ignores clock latency.
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n reaches the core registers and the bridge's pclk half.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
