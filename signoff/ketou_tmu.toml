@@ -70,10 +70,10 @@ lib  = { SS = "build/tmu_slice/views/tmu_slice_SS.lib", TT = "build/tmu_slice/vi
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_slice0/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops are swapped to scan cells and stitched into chains after placement, and each slice's scan inputs are rewired from their tie to the end of the chain before it"
+reason = "flip-flops are swapped to scan cells and stitched into chains after placement, so that slice 0's scan inputs move from the scan_in ports to the end of the top's own part of each chain; in functional mode they reach only the scan inputs of the slice's first scan flip-flops, which scan_en = 0 leaves unread, so the comparison holds them at 0 in both netlists"
 
 # ----------------------------------------------------------------------------
 # Netlist structure
