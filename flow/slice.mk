@@ -14,8 +14,11 @@ SLICE_THREADS   := 6
 # command line to keep DFFHQx4 out of mapping.
 SLICE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# WORK_HOME follows SLICE_BUILD: the configuration's own value, build/tmu_slice,
+# sent a second build's synthesis into the first build's folder.
 SLICE_ORFS_MAKE  = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+                   WORK_HOME=$(abspath $(SLICE_BUILD))/orfs \
                    NUM_CORES=$(SLICE_THREADS) \
                    DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
