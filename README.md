@@ -8,18 +8,16 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through the whole sign-off. The slice (run `slice_route_3`, M5 straps at
-2.7 um) passes 26 of its 28 checks and misses setup by 3.2 ps on one reset
-input path and VDD drop by 0.061 points (0.561% against its 0.5% share). The
-last routed top (run `top_route_2`) is built on the previous slice
-(`slice_route_2`); its whole run is recorded in `runs/top_route_2.rst`. The
-top's fixes for that run are in the flow, and its rebuild on `slice_route_3`
-(run `top_route_3`) has reached detailed routing (see Status).
+The design is **not signed off** as a whole. The slice is: run
+`slice_route_4` (commit `7dc43ec`) ends in `SIGNOFF PASS tmu_slice`, with
+setup +5.2 ps at SS and VDD drop 0.398%. The last routed top with a whole
+sign-off run (`top_route_2`) is built on an older slice; the top's rebuild
+with the fixes for that run (`top_route_4`, on the views of
+`slice_route_4` from its ECO rounds on) is in progress (see Status).
 
 ![Routed slice](doc/images/tmu_slice_routed.png)
 
-The routed slice of run `slice_route_3`: the eight SRAMs along the north edge
+The routed slice of run `slice_route_4`: the eight SRAMs along the north edge
 and the decoder and read path below them.
 
 ## Targets and results
@@ -31,40 +29,38 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice -3.2 ps (miss); top -16.4 ps (miss) | `slice_route_3`, `top_route_2` |
-| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +0.7 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +5.2 ps; top -16.4 ps (miss) | `slice_route_4`, `top_route_2` |
+| Hold, every corner | >= 0 | slice +8.6 ps at FF; top +0.7 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
-| Cells per slice, as placed | about 24,000 | 24,919 routed (19,720 placed) | `slice_route_3` |
+| Cells per slice, as placed | about 24,000 | 24,815 routed (19,720 placed) | `slice_route_4` |
 | Top's own cells, as placed | about 17,000 | 24,762 placed (over, see `top_place_1`) | `top_route_2` |
 | Slice utilization | 56% start | 55.8% placed, 61.5% routed | `slice_route_2` |
 | SLVT share | <= 32% of cells | slice 22.7%, top 7.6% | same |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_2` |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.561% VDD (miss), 0.487% VSS; top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_3`, `top_route_2` |
-| Clock-pin slew at TT | <= 60 ps | slice 40.6 ps; top 31.6 ps | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.398% VDD, 0.381% VSS; top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_4`, `top_route_2` |
+| Clock-pin slew at TT | <= 60 ps | slice 40.0 ps; top 31.6 ps | same |
 | DRC and LVS | clean | slice: 0 DRC beyond stock markers, LVS pass; top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
 
-RTL freeze: **not declared**. The last functional change to `rtl/` is commit
-`e613a09`. The slices' assertions now wait for a 16-bit key that reset
-writes, because in the top's gate-level runs from random register starts
-(seed 3) they fired at time 0, before any reset had reached the slices; a
-run of the top's gatesim check on the netlists of `top_route_2` then passed
-all 22 runs. The key has no load and synthesis removes it. The slice's RTL
-comparison of run `slice_route_3` passes against this RTL, although a fresh
-synthesis of the slice in the CI run gave 19,973 cells against that run's
-20,152, with the same 3,750 flip-flops (not yet explained). One
-finding of run `top_route_2` may still call for an RTL change and holds the
-freeze back: the RTL comparison of the top (`l2_rd_ready` and 540 registers).
-Its cause is register pairing, not function: synthesis re-encodes the fill
-engine's `state` and `fill_slice` one-hot and merges equal registers
-(`slice_rst_n[3:0]` with `rd_ready_q` among them), and a Verilator
-co-simulation of the RTL against `synth.v` found no output difference. The
-fix, `fsm_encoding = "none"` on those two registers and kept reset copies,
-is an RTL change that has not been built. Coverage (90% of lines and branches) runs in CI at both
-levels.
+RTL freeze: **not declared** yet. The last RTL change is commit `33094d9`:
+the fill engine's `state` and `fill_slice` keep their binary encoding
+(`fsm_encoding = "none"`) and the four slice reset copies and `rd_ready_q`
+are kept apart, because synthesis had re-encoded and merged them, so that
+the top's RTL comparison of run `top_route_2` could not pair registers (a
+Verilator co-simulation of that RTL against its `synth.v` had found no
+output difference). With the change, sign-off's `rtl` check passes 6 of 6
+items on the newly synthesized top (a probe with `synth.odb` as the layout);
+the routed top's whole run is still to come, and the freeze waits for it.
+The slices' assertions wait for a 16-bit key that reset writes (commit
+`3ac4a42`); the key has no load, but the assertion code reaches the mapper,
+so a synthesis of today's slice RTL gives 19,973 cells against the 20,152 of
+the netlist in runs `slice_route_3` and `slice_route_4` (same 3,750
+flip-flops; the same file here and in CI). That netlist passes the RTL
+comparison against today's RTL. Coverage (90% of lines and branches) runs
+in CI at both levels.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
@@ -84,9 +80,8 @@ Closed:
   illegal macros and unconnected supplies.
 - Early sign-off passes at both levels on the placed databases, and both
   floorplan checks pass (they hold the die and core to the plan's area).
-- The slice's whole sign-off (run `slice_route_3`): 26 checks pass, among them
-  clocks, routing, DRC, LVS, equivalence, RTL comparison, gate-level runs,
-  structure and power.
+- The slice's whole sign-off (run `slice_route_4`): `SIGNOFF PASS tmu_slice`,
+  27 checks pass and six are not applicable.
 - Scan shift simulation through every chain of the final netlists of both
   levels (runs `slice_route_2` and `top_route_2`: 9 top chains, 2,452 flops
   in each of chains 0 to 7 through the four slices, 0 mismatches) and of both
@@ -98,9 +93,6 @@ Closed:
   skew figure).
 
 Open:
-- Slice (run `slice_route_3`): setup -3.2 ps at SS on `rst_n` into the
-  pointer's clock gate enable, which the flow read at +8.4 ps; VDD drop 0.561%
-  against 0.5% at the SRAM clock buffers (VSS passes at 0.487%).
 - Top rebuild on `slice_route_3` with the fixes for run `top_route_2`: 1.8 um
   M8 and M9 straps at 6 um and bumps on a 40 um grid for each rail, each as a
   16 um pad (`signoff/ketou_tmu.bumps.toml`, written by
