@@ -63,9 +63,18 @@ proc snake {entries} {
   set west [lsort -integer -increasing -index 2 [lrange $entries 0 [expr {$middle - 1}]]]
   set east [lsort -integer -decreasing -index 2 [lrange $entries $middle end]]
   set order [lmap entry [concat $west $east] {lindex $entry 0}]
-  # A chain must not end on a synchronizer's first stage.
+  # A chain must not end on a synchronizer's first stage, so the last flop
+  # that is none moves to the end. Swapping the last two was not enough:
+  # in the check run's placement chain 8 then ended on the pclk bridge's
+  # reset synchronizer, whose neighbour was a first stage too.
   if {[llength $order] > 1 && [string match *stage1* [[lindex $order end] getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      if {![string match *stage1* [[lindex $order $index] getName]]} break
+    }
+    if {$index < 0} { error "snake: every flop of the stripe is a synchronizer's first stage" }
+    set last  [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $last
   }
   return $order
 }
