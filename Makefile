@@ -59,7 +59,8 @@ early-slice: place-slice
 
 # The check run places the top in a folder of its own, with the placed
 # slice's estimated views, so that it never waits for the slice's routing.
-CHECK_TOP := TOP_BUILD=$(CURDIR)/build/ketou_tmu_check TOP_SLICE_VIEWS=$(CURDIR)/build/tmu_slice/views_placed
+CHECK_TOP := TOP_BUILD=$(CURDIR)/build/ketou_tmu_check TOP_SLICE_VIEWS=$(CURDIR)/build/tmu_slice/views_placed \
+             TOP_SLICE_EARLY_VIEWS=$(CURDIR)/build/tmu_slice/views_placed
 
 place-top-check: views-slice-placed
 	$(MAKE) --no-print-directory -f flow/top.mk place-top check-top $(CHECK_TOP)
@@ -108,6 +109,7 @@ ci:
 # Levels in order: the slice to GDS and its whole run, its routed views, the
 # top to GDS and its whole run, then the project's own checks on the results.
 signoff:
+	$(MAKE) --no-print-directory route-slice views-slice-routed
 	$(MAKE) --no-print-directory final-slice views-slice
 	signoff run signoff/tmu_slice.toml -j 8
 	$(MAKE) --no-print-directory final-top

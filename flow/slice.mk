@@ -169,6 +169,25 @@ $(SLICE_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/slice/timing_mo
 	mkdir -p $(SLICE_VIEW_DIR)
 	env SLICE_CORNER=$* SLICE_VIEW_DIR=$(abspath $(SLICE_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_timing_model_$*.log flow/slice/timing_model.tcl
 
+# Views of the routed slice before its ECO, which the top is placed, clocked
+# and routed with while the slice's ECO runs; the top's ECO and finish read
+# the final views. The ECO moved the slice's clock arrivals by a few ps (run
+# slice_route_4 against slice_route_3), where a tree-stage view is tens of ps
+# off the routed slice's latency.
+SLICE_ROUTED_VIEW_DIR := $(SLICE_BUILD)/views_routed
+
+.PHONY: views-slice-routed
+
+views-slice-routed: $(SLICE_ROUTED_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ROUTED_VIEW_DIR)/tmu_slice_$(corner).lib)
+
+$(SLICE_ROUTED_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/5_route.odb flow/slice/abstract.tcl
+	mkdir -p $(SLICE_ROUTED_VIEW_DIR)
+	env SLICE_VIEW_STAGE=routed SLICE_VIEW_DIR=$(abspath $(SLICE_ROUTED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_abstract_routed.log flow/slice/abstract.tcl
+
+$(SLICE_ROUTED_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/5_route.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
+	mkdir -p $(SLICE_ROUTED_VIEW_DIR)
+	env SLICE_VIEW_STAGE=routed SLICE_CORNER=$* SLICE_VIEW_DIR=$(abspath $(SLICE_ROUTED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_timing_model_routed_$*.log flow/slice/timing_model.tcl
+
 # Estimated views of the placed slice, which the check run places the top with
 # so that it does not wait for the slice's routing.
 SLICE_PLACED_VIEW_DIR := $(SLICE_BUILD)/views_placed

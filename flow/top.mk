@@ -12,14 +12,19 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/ketou_tmu/base
 # full list has to come from the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The slice's views come from its own placed run, the sensor's from views/.
-TOP_SLICE_VIEWS  ?= $(TOP_DIR)/build/tmu_slice/views
+# The slice's final views serve the top's ECO and finish. Synthesis,
+# placement, the clock tree and routing read the views of the routed slice
+# before its ECO, so that the top need not wait for the slice's ECO; the
+# check run sets both to the placed slice's estimated views. The sensor's
+# views come from views/.
+TOP_SLICE_VIEWS       ?= $(TOP_DIR)/build/tmu_slice/views
+TOP_SLICE_EARLY_VIEWS ?= $(TOP_DIR)/build/tmu_slice/views_routed
 TOP_SENSOR_VIEWS ?= $(TOP_DIR)/views
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(TOP_CONFIG) \
             DONT_USE_CELLS="$(TOP_DONT_USE)" \
-            SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+            SLICE_VIEWS=$(TOP_SLICE_EARLY_VIEWS) \
             SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) \
             WORK_HOME=$(TOP_BUILD)/orfs \
             NUM_CORES=4
@@ -28,8 +33,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_THREADS := 8
 
 TOP_TIME     = /usr/bin/time -f "%e s elapsed, %M kB peak"
-TOP_OPENROAD = cd $(TOP_DIR) && TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-               SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) openroad -no_init -threads $(TOP_THREADS) -exit
+TOP_OPENROAD_WITH = cd $(TOP_DIR) && TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(1) \
+                    SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) openroad -no_init -threads $(TOP_THREADS) -exit
+TOP_OPENROAD       = $(call TOP_OPENROAD_WITH,$(TOP_SLICE_EARLY_VIEWS))
+TOP_OPENROAD_FINAL = $(call TOP_OPENROAD_WITH,$(TOP_SLICE_VIEWS))
 
 .PHONY: synth-top floorplan-top place-top check-top
 
@@ -38,7 +45,7 @@ TOP_OPENROAD = cd $(TOP_DIR) && TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_V
 # ----------------------------------------------------------------------------
 
 TOP_RTL   := $(wildcard $(TOP_DIR)/rtl/*.sv)
-TOP_VIEWS := $(wildcard $(TOP_SLICE_VIEWS)/tmu_slice.lef $(TOP_SLICE_VIEWS)/tmu_slice_SS.lib \
+TOP_VIEWS := $(wildcard $(TOP_SLICE_EARLY_VIEWS)/tmu_slice.lef $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS.lib \
                         $(TOP_SENSOR_VIEWS)/thermal_sensor.lef $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib)
 
 # Every stage reads the views, the functional SDC and the shared scripts.
@@ -93,9 +100,13 @@ check-top: $(TOP_BUILD)/placed.odb
 # Clock tree, routing and final layout
 # ----------------------------------------------------------------------------
 
-# The late stages load the SS and FF views together.
-TOP_LATE := $(TOP_DIR)/flow/top/corners.tcl $(TOP_DIR)/constraints/ketou_tmu.func.sdc \
-            $(wildcard $(TOP_DIR)/flow/common/*.tcl) \
+# The late stages load the SS and FF views together: the clock tree and
+# routing the early ones, the ECO and finish the final ones.
+TOP_LATE_COMMON := $(TOP_DIR)/flow/top/corners.tcl $(TOP_DIR)/constraints/ketou_tmu.func.sdc \
+                   $(wildcard $(TOP_DIR)/flow/common/*.tcl)
+TOP_LATE := $(TOP_LATE_COMMON) \
+            $(wildcard $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_FF.lib)
+TOP_LATE_FINAL := $(TOP_LATE_COMMON) \
             $(wildcard $(TOP_SLICE_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_VIEWS)/tmu_slice_FF.lib)
 
 .PHONY: cts-top route-top final-top final-picture-top
@@ -132,10 +143,10 @@ $(TOP_BUILD)/eco1.spef: $(TOP_BUILD)/eco1.odb $(TOP_DIR)/flow/common/kit.tcl
 	cd $(TOP_DIR) && echo 'source flow/common/kit.tcl; read_db $<; kit_extract $@' \
 	  | openroad -no_init -no_splash -exit -threads $(TOP_THREADS) > $(TOP_BUILD)/eco1_extract.log 2>&1
 
-$(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE)
+$(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
 	$(call TOP_ECO,$(TOP_BUILD)/routed.odb,$(TOP_BUILD)/routed.spef,$@)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/eco1.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/eco1.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
 	$(call TOP_ECO,$(TOP_BUILD)/eco1.odb,$(TOP_BUILD)/eco1.spef,$@)
 
 eco-top: $(TOP_BUILD)/eco.odb
@@ -143,8 +154,8 @@ eco-top: $(TOP_BUILD)/eco.odb
 # The slices' GDS is merged into the top's, so the final layout waits for it.
 TOP_SLICE_GDS := $(TOP_DIR)/build/tmu_slice/final.gds
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb $(TOP_DIR)/flow/top/finish.tcl $(TOP_LATE) $(TOP_SLICE_GDS)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/finish.log flow/top/finish.tcl
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb $(TOP_DIR)/flow/top/finish.tcl $(TOP_LATE_FINAL) $(TOP_SLICE_GDS)
+	$(TOP_OPENROAD_FINAL) -log $(TOP_BUILD)/finish.log flow/top/finish.tcl
 
 final-top: $(TOP_BUILD)/final.gds
 

@@ -3,10 +3,11 @@
 # Abstract LEF and pin table of the routed slice
 # ============================================================================
 
-# The routed slice gives the hand-off views, and the placed one the estimated
-# views that the check run places the top with.
+# The final slice gives the hand-off views, the routed one before its ECO the
+# views that the top is placed, clocked and routed with while the slice's ECO
+# runs, and the placed one the estimated views of the check run.
 set stage [expr {[info exists ::env(SLICE_VIEW_STAGE)] ? $::env(SLICE_VIEW_STAGE) : "final"}]
-set database [dict get {final final.odb placed 3_2_detail_place.odb} $stage]
+set database [dict get {final final.odb routed 5_route.odb placed 3_2_detail_place.odb} $stage]
 read_db $::env(SLICE_BUILD)/$database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
