@@ -139,7 +139,8 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each and the project's own checks (hours) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
-| `make views-slice` | the routed slice's LEF and Liberty (SS, TT, FF, one session each) for the top |
+| `make views-slice` | the final slice's LEF and Liberty (SS, TT, FF, one session each), which the top's ECO, finish and sign-off read |
+| `make views-slice-routed` | the same views of the routed slice before its ECO, which the top is synthesized, placed, clocked and routed with |
 | `make clock-tree` | skew, insertion delay and clock-pin slew of both routed levels at SS, TT and FF |
 | `make scan-shift` | shift simulation through every chain of both final netlists |
 | `make flat-timing` | flat timing of the top with all four slices, both modes, SS and FF, from the whole sign-off runs |
