@@ -38,15 +38,15 @@ tmu_slice,bench_throttled_samples_per_cycle_interval1,1
 tmu_slice,bench_throttled_samples_per_cycle_interval255,0.003
 tmu_slice,bench_throttled_samples_per_cycle_interval3,0.333
 tmu_slice,bench_throttled_samples_per_cycle_interval5,0.2
-tmu_slice,cell_area_um2,3360.05
-tmu_slice,core_area_um2,9369.55
-tmu_slice,die_area_um2,9796.8
+tmu_slice,cell_area_um2,3377.98
+tmu_slice,core_area_um2,9325.81
+tmu_slice,die_area_um2,9752.12
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,4
-tmu_slice,hold_slack_ns,0.008573
+tmu_slice,hold_slack_ns,0.009208
 tmu_slice,period_ns,0.943
-tmu_slice,power_mw,52.5903
-tmu_slice,setup_slack_ns,0.005175
-tmu_slice,synth_cells,20152
+tmu_slice,power_mw,52.5677
+tmu_slice,setup_slack_ns,0.014347
+tmu_slice,synth_cells,19973
 tmu_slice,timed_endpoints,16772
-tmu_slice,wire_length_um,159091
+tmu_slice,wire_length_um,160349
