@@ -123,6 +123,28 @@ foreach layer {M5 M6} {
   lappend channel_blocks [odb::dbObstruction_create $block $tech_layer $west_edge $spine_high $east_edge [$core yMax]]
 }
 
+# The slices' signal pins stand on M5 along the edge that faces the spine.
+# The core's M6 strap nearest the north slices fell 0.15 um from that edge,
+# past the last row, with the M5 straps ending on it in vias; the detailed
+# router of run top_route_5 then held 71 to 99 spacing violations at those
+# pins from its fourth iteration to its 25th (64 of the 90 after its fifth
+# iteration were M5 wires against a VDD strap end at y = 136.737). The
+# core's M5 and M6 straps keep 1 um from each slice's pin edge, as the south
+# side already did by 1.18 um; no row stands in that strip.
+set pin_clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] < $spine_low + $pin_clearance && [$box yMax] > $spine_low) ||
+      ([$box yMin] < $spine_high && [$box yMax] > $spine_high - $pin_clearance)} {
+    error "pdn: row [$row getName] stands within 1 um of a slice's pin edge"
+  }
+}
+foreach layer {M5 M6} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lappend channel_blocks [odb::dbObstruction_create $block $tech_layer [$core xMin] $spine_low [$core xMax] [expr {$spine_low + $pin_clearance}]]
+  lappend channel_blocks [odb::dbObstruction_create $block $tech_layer [$core xMin] [expr {$spine_high - $pin_clearance}] [$core xMax] $spine_high]
+}
+
 # M7 is blocked over the sensor and its halo, except over the sensor's own
 # supply pins, so that the core's M7 straps stop at the halo while the
 # sensor grid still drops its vias onto the pins.
