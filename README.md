@@ -9,15 +9,20 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 the analog team's thermal sensor as a black box.
 
 The design is **not signed off** as a whole. The slice is: run
-`slice_route_4` (commit `7dc43ec`) ends in `SIGNOFF PASS tmu_slice`, with
-setup +5.2 ps at SS and VDD drop 0.398%. The last routed top with a whole
-sign-off run (`top_route_2`) is built on an older slice; the top's rebuild
-with the fixes for that run (`top_route_4`, on the views of
-`slice_route_4` from its ECO rounds on) is in progress (see Status).
+`slice_route_5` (commit `0848302`), built from synthesis in an empty folder,
+ends in `SIGNOFF PASS tmu_slice`, with setup +14.3 ps at SS, hold +9.2 ps
+at FF and VDD drop 0.393%. The last routed top with a whole sign-off run
+(`top_route_2`) is built on an older slice. Its rebuild with the fixes for
+that run reached ECO round 2 in run `top_route_4`, whose build was lost with
+its machine, and run `top_route_5` (on the views of `slice_route_5`) met
+setup at global route but its detailed routing did not converge, at a
+power strap under the slices' pin edge that the grid now keeps clear (see
+Status). The figures in this file come from the runs that they name; the
+README's own text is as of the commit that last changed it.
 
 ![Routed slice](doc/images/tmu_slice_routed.png)
 
-The routed slice of run `slice_route_4`: the eight SRAMs along the north edge
+The routed slice of run `slice_route_5`: the eight SRAMs along the north edge
 and the decoder and read path below them.
 
 ## Targets and results
@@ -29,38 +34,40 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +5.2 ps; top -16.4 ps (miss) | `slice_route_4`, `top_route_2` |
-| Hold, every corner | >= 0 | slice +8.6 ps at FF; top +0.7 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top -16.4 ps (miss) | `slice_route_5`, `top_route_2` |
+| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +0.7 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
-| Cells per slice, as placed | about 24,000 | 24,815 routed (19,720 placed) | `slice_route_4` |
-| Top's own cells, as placed | about 17,000 | 24,762 placed (over, see `top_place_1`) | `top_route_2` |
-| Slice utilization | 56% start | 55.8% placed, 61.5% routed | `slice_route_2` |
-| SLVT share | <= 32% of cells | slice 22.7%, top 7.6% | same |
+| Cells per slice, as placed | about 24,000 | 25,088 routed (19,642 placed) | `slice_route_5` |
+| Top's own cells, as placed | about 17,000 | 24,513 placed, 27,966 at global route (over, see `top_place_1`) | `top_route_5` |
+| Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
+| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.6% routed (`top_route_2`), 8.1% placed (`top_route_5`) | `slice_route_5` and as named |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_2` |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.398% VDD, 0.381% VSS; top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_4`, `top_route_2` |
-| Clock-pin slew at TT | <= 60 ps | slice 40.0 ps; top 31.6 ps | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_5`, `top_route_2` |
+| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 31.6 ps | same |
 | DRC and LVS | clean | slice: 0 DRC beyond stock markers, LVS pass; top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
 
-RTL freeze: **not declared** yet. The last RTL change is commit `33094d9`:
-the fill engine's `state` and `fill_slice` keep their binary encoding
-(`fsm_encoding = "none"`) and the four slice reset copies and `rd_ready_q`
-are kept apart, because synthesis had re-encoded and merged them, so that
+RTL freeze: **declared at commit `33094d9`**. From it on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The basis: the slice's whole sign-off on today's RTL passes (run
+`slice_route_5`: rtl, equiv, gatesim, bench, coverage and mutants among its
+27 checks), and sign-off's `rtl` check passes 6 of 6 items on the top
+synthesized from today's RTL (a probe with `synth.odb` as the layout). The
+last change, `33094d9`, keeps the fill engine's `state` and `fill_slice` in
+binary (`fsm_encoding = "none"`) and the four slice reset copies and
+`rd_ready_q` apart, since synthesis had re-encoded and merged them, so that
 the top's RTL comparison of run `top_route_2` could not pair registers (a
 Verilator co-simulation of that RTL against its `synth.v` had found no
-output difference). With the change, sign-off's `rtl` check passes 6 of 6
-items on the newly synthesized top (a probe with `synth.odb` as the layout);
-the routed top's whole run is still to come, and the freeze waits for it.
-The slices' assertions wait for a 16-bit key that reset writes (commit
-`3ac4a42`); the key has no load, but the assertion code reaches the mapper,
-so a synthesis of today's slice RTL gives 19,973 cells against the 20,152 of
-the netlist in runs `slice_route_3` and `slice_route_4` (same 3,750
-flip-flops; the same file here and in CI). That netlist passes the RTL
-comparison against today's RTL. Coverage (90% of lines and branches) runs
-in CI at both levels.
+output difference). The routed top's whole run on this RTL is still to
+come: a report from it may still call for an RTL change, under the rule
+above. The slices' assertions wait for a 16-bit key that reset writes
+(commit `3ac4a42`); the key has no load, but the assertion code reaches the
+mapper, so today's slice synthesizes to 19,973 cells, against the 20,152 of
+the older netlist of runs `slice_route_3` and `slice_route_4` (same 3,750
+flip-flops). Coverage (90% of lines and branches) runs in CI at both levels.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
@@ -80,8 +87,13 @@ Closed:
   illegal macros and unconnected supplies.
 - Early sign-off passes at both levels on the placed databases, and both
   floorplan checks pass (they hold the die and core to the plan's area).
-- The slice's whole sign-off (run `slice_route_4`): `SIGNOFF PASS tmu_slice`,
-  27 checks pass and six are not applicable.
+- The slice's whole sign-off (run `slice_route_5`, from synthesis in an
+  empty folder): `SIGNOFF PASS tmu_slice`, 27 checks pass and six are not
+  applicable. Run `slice_route_4` had passed too, on the older netlist.
+- The top's stages up to detailed routing read the views of the routed
+  slice before its ECO (`make views-slice-routed`), so that the top's
+  routing overlaps the slice's ECO; its ECO rounds and finish read the final
+  views.
 - Scan shift simulation through every chain of the final netlists of both
   levels (runs `slice_route_2` and `top_route_2`: 9 top chains, 2,452 flops
   in each of chains 0 to 7 through the four slices, 0 mismatches) and of both
@@ -93,18 +105,30 @@ Closed:
   skew figure).
 
 Open:
-- Top rebuild on `slice_route_3` with the fixes for run `top_route_2`: 1.8 um
-  M8 and M9 straps at 6 um and bumps on a 40 um grid for each rail, each as a
-  16 um pad (`signoff/ketou_tmu.bumps.toml`, written by
-  `scripts/bump_sources.py` from the grid's `bumps.txt`); one useful-skew
-  buffer at the sample register; clock gate delay chains built again at
-  their measured stage delay; smaller delay cells on setup paths in the ECO;
-  a 30 ps boundary hold margin; the slices' `scan_in` pins listed as inserted.
-  The rebuild (run `top_route_3`) routed with 0 violations at -38.3 ps of
-  setup in the flow's timing and was stopped in its first ECO round, so it
-  has no sign-off result; its stages up to routing are saved for the next
-  round.
-- The top's own cell count (24,762 placed) is over its planned 17,000.
+- The routed top with the fixes for run `top_route_2`: 1.8 um M8 and M9
+  straps at 6 um and bumps on a 40 um grid for each rail, each as a 16 um
+  pad (`signoff/ketou_tmu.bumps.toml`, written by `scripts/bump_sources.py`
+  from the grid's `bumps.txt`); one useful-skew buffer at the sample
+  register; clock gate delay chains built again at their measured stage
+  delay; smaller delay cells on setup paths in the ECO; a 30 ps boundary
+  hold margin; the slices' `scan_in` pins listed as inserted; the RTL of
+  commit `33094d9`; the reset inputs' delay in the functional and shift
+  SDC counted from the clock edge (they started 464 ps late, behind the
+  shift mode's -89.2 ps); a scan stitch that ends chain 8 on no
+  synchronizer's first stage. Run `top_route_4` routed with 0 violations
+  and +3.0 ps of setup in the flow's timing and was in ECO round 2 when its
+  machine was replaced; its build was lost. Run `top_route_5`, on the views
+  of `slice_route_5`, met setup at global route (+9.8 ps at SS, hold -0.8 ps
+  at FF before the ECO, no overflow), but its detailed routing stalled
+  between 71 and 99 violations from its fourth iteration to its 27th and
+  was stopped. All of them lay at the north slices' M5 pins, where a core
+  M6 strap ran 0.15 um under the slices' pin edge with the M5 straps ending
+  on it; the core's M5 and M6 straps now keep 1 um from each slice's pin
+  edge (commit `b5e62f9`, see the run's record). Run `top_route_6`, the
+  build on that grid, had not finished routing when this README was last
+  changed. No top has a sign-off result on these fixes yet.
+- The top's own cell count (24,513 placed in run `top_route_5`) is over its
+  planned 17,000.
 - Top (run `top_route_2`): 18 of 29 checks pass, among them routing, DRC,
   LVS, power, bench, coverage and mutants. It misses setup by 16.4 ps (a
   hold delay cell after the merge of the fill engine and `req_data` paths),
@@ -120,10 +144,10 @@ Open:
   top; boundary setup at least 103 ps; boundary hold 22.0 ps at FF into
   `u_slice2`, under the 25 ps margin; port hold -15.3 ps flat, because the SDC's
   reference register lies at the mean of all registers, the slices' included.
-- RTL freeze (above).
-- Shift mode: with the reset bound back at 943 ps, flat timing reads shift
-  setup -89.2 ps at SS on the `rst_n` paths (TNS -9,023 ps); the reset's
-  fanout in test mode must be buffered or pipelined.
+- Shift mode: with the reset bound back at 943 ps, flat timing of run
+  `top_route_2` read shift setup -89.2 ps at SS on the `rst_n` paths (TNS
+  -9,023 ps). The SDC now counts the reset inputs from the clock edge, where
+  they had started 464 ps late; flat timing has not been run on it yet.
 
 Every open sign-off check is listed in `signoff/pending` with its reason.
 
