@@ -28,6 +28,7 @@ slice_route_4       7dc43ec  sign-off         +5.2        0.0       +8.6        
 slice_route_5       0848302  sign-off        +14.3        0.0       +9.2         0      0      3,378.0
 top_route_4         33094d9  ECO (lost)       +3.0        0.0       -2.7         0      0            .
 top_route_5         a2a030f  global route     +9.8        0.0       -0.8         0     85            .
+top_route_6         b5e62f9  detail route     +4.2        0.0       -4.9         0      0      4,407.0
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -49,6 +50,7 @@ slice_route_3       slice with core M5 straps at 2.7 um; whole sign-off, slack a
 top_route_3         top on slice_route_3 with the new bump grid; stopped in ECO round 1
 slice_route_4       ECO rounds again with sign-off's port reference and SRAM clock buffers on straps; SIGNOFF PASS
 slice_route_5       slice rebuilt from synthesis in an empty folder (today's RTL); SIGNOFF PASS
-top_route_4         33094d9  ECO (lost)       +3.0        0.0       -2.7         0      0            .
-top_route_5         a2a030f  global route     +9.8        0.0       -0.8         0     85            .
+top_route_4         top with the fixes for top_route_2, routed clean; its build was lost in ECO round 2
+top_route_5         top on slice_route_5; detailed routing stalled at M5 strap ends under the north slices
+top_route_6         top on the grid that keeps 1 um from the slices' pin edge; routed clean, ECO running
 ==================  ===============================================================

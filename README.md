@@ -16,8 +16,8 @@ at FF and VDD drop 0.393%. The last routed top with a whole sign-off run
 that run reached ECO round 2 in run `top_route_4`, whose build was lost with
 its machine, and run `top_route_5` (on the views of `slice_route_5`) met
 setup at global route but its detailed routing did not converge, at a
-power strap under the slices' pin edge that the grid now keeps clear (see
-Status). The figures in this file come from the runs that they name; the
+power strap under the slices' pin edge; with the grid kept clear of that
+edge, run `top_route_6` routed clean at +4.2 ps of setup (see Status). The figures in this file come from the runs that they name; the
 README's own text is as of the commit that last changed it.
 
 ![Routed slice](doc/images/tmu_slice_routed.png)
@@ -125,8 +125,13 @@ Open:
   M6 strap ran 0.15 um under the slices' pin edge with the M5 straps ending
   on it; the core's M5 and M6 straps now keep 1 um from each slice's pin
   edge (commit `b5e62f9`, see the run's record). Run `top_route_6`, the
-  build on that grid, had not finished routing when this README was last
-  changed. No top has a sign-off result on these fixes yet.
+  same placement and tree on that grid, routed with 0 violations after six
+  iterations (+4.2 ps of setup at SS, TNS 0, hold -4.9 ps at SS and -1.1 ps
+  at FF before the ECO); its ECO rounds and finish were running when this
+  README was last changed, and the session's end stops them. No top has a
+  sign-off result on these fixes yet: the next steps are the top's ECO
+  rounds, finish and whole sign-off run, then `make flat-timing`,
+  `make scan-shift` and `make clock-tree` on the result.
 - The top's own cell count (24,513 placed in run `top_route_5`) is over its
   planned 17,000.
 - Top (run `top_route_2`): 18 of 29 checks pass, among them routing, DRC,
