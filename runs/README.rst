@@ -52,5 +52,5 @@ slice_route_4       ECO rounds again with sign-off's port reference and SRAM clo
 slice_route_5       slice rebuilt from synthesis in an empty folder (today's RTL); SIGNOFF PASS
 top_route_4         top with the fixes for top_route_2, routed clean; its build was lost in ECO round 2
 top_route_5         top on slice_route_5; detailed routing stalled at M5 strap ends under the north slices
-top_route_6         top on the grid that keeps 1 um from the slices' pin edge; routed clean, ECO running
+top_route_6         top on the grid that keeps 1 um from the slices' pin edge; routed clean, ECO round 1 passed, round 2 running
 ==================  ===============================================================

@@ -48,6 +48,14 @@ The routed top (``routed.odb`` written out as DEF and drawn by
 ``scripts/layout_picture.py``): the four slices, the spine with the header
 SRAMs at its west end and the sensor in its keep-out.
 
-Not reached when this record was written: the ECO rounds, the final
+ECO round 1 passed in 2,512 s without a DRT-1231 retry: 731 hold buffers,
+10 clock pins given buffers of their own, and 0 routing violations after
+the reroute of 10,018 nets. ECO round 2 started from 20 slew misses, no
+clock pin over its limit, hold +5.5 ps and setup -115.9 ps at SS on the
+extraction of round 1, before its repair (run ``top_route_4`` started its
+round 2 from -109.9 ps and reached +8.8 ps after repair_design); it was
+running when this record was written.
+
+Not reached when this record was written: ECO round 2, the final
 database, the GDS, the whole sign-off run, flat timing, the scan shift
 simulation and the clock tree figures of this run.

@@ -127,8 +127,9 @@ Open:
   edge (commit `b5e62f9`, see the run's record). Run `top_route_6`, the
   same placement and tree on that grid, routed with 0 violations after six
   iterations (+4.2 ps of setup at SS, TNS 0, hold -4.9 ps at SS and -1.1 ps
-  at FF before the ECO); its ECO rounds and finish were running when this
-  README was last changed, and the session's end stops them. No top has a
+  at FF before the ECO); its ECO round 1 passed (731 hold buffers, 0
+  routing violations), and round 2 and the finish were running when this
+  README was last changed; the session's end stops them. No top has a
   sign-off result on these fixes yet: the next steps are the top's ECO
   rounds, finish and whole sign-off run, then `make flat-timing`,
   `make scan-shift` and `make clock-tree` on the result.
