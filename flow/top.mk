@@ -126,8 +126,10 @@ route-top: $(TOP_BUILD)/routed.odb
 # A round with nothing to repair writes its input unchanged.
 .PHONY: eco-top
 # A round that stops on DRT-1231 exits with 3 after naming the cell, and runs
-# again with that cell's nets freed, three times at most.
+# again with the nets of the cells around it freed; its third and last
+# attempt frees every signal net.
 TOP_ECO = cd $(TOP_DIR) && for attempt in 1 2 3; do \
+            ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) \
             ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
             SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
             openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(3)).log flow/top/eco.tcl; \

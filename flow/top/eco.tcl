@@ -236,12 +236,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# In run top_route_6's round 2, freeing only the named cell moved the error
+# to a neighbour in each of three attempts (u_fill_engine.fl_line[163], then
+# [160]): every cell within ECO_FREE_RADIUS um (10 by default) of a named
+# cell now loses its nets' wires as well.
+set free_radius [expr {[info exists ::env(ECO_FREE_RADIUS)] ? $::env(ECO_FREE_RADIUS) : 10}]
 set no_access_file [file dirname $::env(ECO_OUT)]/eco.no_access
 if {[file exists $no_access_file]} {
   set channel [open $no_access_file]
+  set reach [expr {round($free_radius * $dbu)}]
   foreach name [split [string trim [read $channel]] "\n"] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} { dict set touched $name $inst }
+    if {$inst eq "NULL"} continue
+    dict set touched $name $inst
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set bx [expr {($cx - $reach) / $bin - 1}]} {$bx <= ($cx + $reach) / $bin} {incr bx} {
+      for {set by [expr {($cy - $reach) / $bin - 1}]} {$by <= ($cy + $reach) / $bin} {incr by} {
+        if {![dict exists $bins [list $bx $by]]} continue
+        foreach other [dict get $bins [list $bx $by]] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $cx - $reach || [$obox xMin] > $cx + $reach ||
+              [$obox yMax] < $cy - $reach || [$obox yMin] > $cy + $reach} continue
+          dict set touched [$other getName] $other
+        }
+      }
+    }
   }
   close $channel
 }
@@ -253,6 +274,16 @@ dict for {name inst} $touched {
   }
 }
 puts "eco: [dict size $touched] cells moved, added or beside them"
+# The last attempt of a round (ECO_REROUTE_ALL=1) frees every signal net's
+# wires, so that the router computes every pin's access again; the global
+# route then guides all of them.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+  puts "eco: last attempt, every signal net is routed again"
+}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
