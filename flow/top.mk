@@ -121,15 +121,16 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/flow/top/route.tcl $(TO
 
 route-top: $(TOP_BUILD)/routed.odb
 
-# Two ECO rounds on the routed top, each on the extraction of the database
+# Four ECO rounds on the routed top, each on the extraction of the database
 # before it (routed.spef comes from the routing session, after its write).
-# A round with nothing to repair writes its input unchanged.
+# A round with nothing to repair writes its input unchanged. The hold repair
+# of the last two rounds keeps 15 ps of setup slack (see flow/top/eco.tcl).
 .PHONY: eco-top
 # A round that stops on DRT-1231 exits with 3 after naming the cell, and runs
 # again with the nets of the cells around it freed; its third and last
 # attempt frees every signal net.
 TOP_ECO = cd $(TOP_DIR) && for attempt in 1 2 3; do \
-            ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) \
+            ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) $(4) \
             ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
             SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
             openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(3)).log flow/top/eco.tcl; \
@@ -141,15 +142,29 @@ TOP_ECO = cd $(TOP_DIR) && for attempt in 1 2 3; do \
 
 $(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb
 
+TOP_EXTRACT = cd $(TOP_DIR) && echo 'source flow/common/kit.tcl; read_db $(1); kit_extract $(2)' \
+                | openroad -no_init -no_splash -exit -threads $(TOP_THREADS) > $(basename $(2))_extract.log 2>&1
+
 $(TOP_BUILD)/eco1.spef: $(TOP_BUILD)/eco1.odb $(TOP_DIR)/flow/common/kit.tcl
-	cd $(TOP_DIR) && echo 'source flow/common/kit.tcl; read_db $<; kit_extract $@' \
-	  | openroad -no_init -no_splash -exit -threads $(TOP_THREADS) > $(TOP_BUILD)/eco1_extract.log 2>&1
+	$(call TOP_EXTRACT,$<,$@)
+
+$(TOP_BUILD)/eco2.spef: $(TOP_BUILD)/eco2.odb $(TOP_DIR)/flow/common/kit.tcl
+	$(call TOP_EXTRACT,$<,$@)
 
 $(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
 	$(call TOP_ECO,$(TOP_BUILD)/routed.odb,$(TOP_BUILD)/routed.spef,$@)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/eco1.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/eco1.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
 	$(call TOP_ECO,$(TOP_BUILD)/eco1.odb,$(TOP_BUILD)/eco1.spef,$@)
+
+$(TOP_BUILD)/eco3.spef: $(TOP_BUILD)/eco3.odb $(TOP_DIR)/flow/common/kit.tcl
+	$(call TOP_EXTRACT,$<,$@)
+
+$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/eco2.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
+	$(call TOP_ECO,$(TOP_BUILD)/eco2.odb,$(TOP_BUILD)/eco2.spef,$@,ECO_HOLD_SETUP_MARGIN=15)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco3.odb $(TOP_BUILD)/eco3.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
+	$(call TOP_ECO,$(TOP_BUILD)/eco3.odb,$(TOP_BUILD)/eco3.spef,$@,ECO_HOLD_SETUP_MARGIN=15)
 
 eco-top: $(TOP_BUILD)/eco.odb
 

@@ -118,10 +118,12 @@ proc hold_load_pin {pin} {
   return ""
 }
 
-proc repair_hold {margin_ps parasitics} {
+# A setup margin (ps) keeps hold repair from taking a path's setup slack
+# below it; without one, repair_timing lets it go down to zero.
+proc repair_hold {margin_ps parasitics {setup_margin_ps 0}} {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin_ps -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin_ps -setup_margin $setup_margin_ps -max_buffer_percent 20
   set_dont_use $delay_cells
   for {set round 1} {$round <= 4} {incr round} {
     set pins [boundary_endpoints 30]
