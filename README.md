@@ -11,14 +11,17 @@ the analog team's thermal sensor as a black box.
 The design is **not signed off** as a whole. The slice is: run
 `slice_route_5` (commit `0848302`), built from synthesis in an empty folder,
 ends in `SIGNOFF PASS tmu_slice`, with setup +14.3 ps at SS, hold +9.2 ps
-at FF and VDD drop 0.393%. The last routed top with a whole sign-off run
-(`top_route_2`) is built on an older slice. Its rebuild with the fixes for
-that run reached ECO round 2 in run `top_route_4`, whose build was lost with
-its machine, and run `top_route_5` (on the views of `slice_route_5`) met
-setup at global route but its detailed routing did not converge, at a
-power strap under the slices' pin edge; with the grid kept clear of that
-edge, run `top_route_6` routed clean at +4.2 ps of setup (see Status). The figures in this file come from the runs that they name; the
-README's own text is as of the commit that last changed it.
+at FF and VDD drop 0.393%. The top of run `top_route_6` (commit `d155cfe`,
+on the views of `slice_route_5`) reached GDS, and its whole sign-off run
+passes 19 checks, among them equivalence, the RTL comparison, structure,
+SDC, levels, routing, DRC, LVS, gate-level simulation and mutants; it misses
+setup by 7.3 ps on three `req_data` inputs, port skew on one register, the
+slew of one tie net, one synchronizer crossing at the end of scan chain 8,
+and IR drop (VDD 1.80%, VSS 2.20% against 1.5%). The ECO has fixes for all
+of these but IR since commit `cd0e1d8`; their layout had not reached
+sign-off when this file was last changed (see Status). The figures in this
+file come from the runs that they name; the README's own text is as of the
+commit that last changed it.
 
 ![Routed slice](doc/images/tmu_slice_routed.png)
 
@@ -34,18 +37,18 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top -16.4 ps (miss) | `slice_route_5`, `top_route_2` |
-| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +0.7 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top -7.3 ps (miss, 3 endpoints) | `slice_route_5`, `top_route_6` |
+| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +8.0 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Cells per slice, as placed | about 24,000 | 25,088 routed (19,642 placed) | `slice_route_5` |
-| Top's own cells, as placed | about 17,000 | 24,513 placed, 27,966 at global route (over, see `top_place_1`) | `top_route_5` |
+| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,817 in the final layout (over, see `top_place_1`) | `top_route_6` |
 | Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
-| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.6% routed (`top_route_2`), 8.1% placed (`top_route_5`) | `slice_route_5` and as named |
-| Channel between slice columns | <= 10 um | 5.3 um | `top_route_2` |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top: VSS 7.79% (miss), two bump sites off their straps | `slice_route_5`, `top_route_2` |
+| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_6` |
+| Channel between slice columns | <= 10 um | 5.3 um | `top_route_6` (placed) |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.80%, VSS 2.20% (miss), at the slices' supply nodes; the top's own cells 1.10% and 1.19% | `slice_route_5`, `top_route_6` |
 | Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 31.6 ps | same |
-| DRC and LVS | clean | slice: 0 DRC beyond stock markers, LVS pass; top: 0 DRC beyond stock markers, LVS pass | same |
+| DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -61,9 +64,9 @@ binary (`fsm_encoding = "none"`) and the four slice reset copies and
 `rd_ready_q` apart, since synthesis had re-encoded and merged them, so that
 the top's RTL comparison of run `top_route_2` could not pair registers (a
 Verilator co-simulation of that RTL against its `synth.v` had found no
-output difference). The routed top's whole run on this RTL is still to
-come: a report from it may still call for an RTL change, under the rule
-above. The slices' assertions wait for a 16-bit key that reset writes
+output difference). The routed top's whole run on this RTL (run
+`top_route_6`) passes the RTL comparison, equivalence and gate-level
+simulation, and none of its misses calls for an RTL change. The slices' assertions wait for a 16-bit key that reset writes
 (commit `3ac4a42`); the key has no load, but the assertion code reaches the
 mapper, so today's slice synthesizes to 19,973 cells, against the 20,152 of
 the older netlist of runs `slice_route_3` and `slice_route_4` (same 3,750
@@ -82,7 +85,8 @@ Closed:
 - Constraints for both levels in both modes (`constraints/`).
 - Flow from synthesis (OpenROAD-flow-scripts) through the project's own
   floorplan, scan swap and stitch, power grid, placement, clock tree, routing,
-  two scripted ECO rounds, fill, GDS and views, each stage saving a database.
+  scripted ECO rounds (two in the slice, four in the top), fill, GDS and
+  views, each stage saving a database.
   A gate stops a stage on unmatched constraints, unconstrained endpoints,
   illegal macros and unconnected supplies.
 - Early sign-off passes at both levels on the placed databases, and both
@@ -95,65 +99,48 @@ Closed:
   routing overlaps the slice's ECO; its ECO rounds and finish read the final
   views.
 - Scan shift simulation through every chain of the final netlists of both
-  levels (runs `slice_route_2` and `top_route_2`: 9 top chains, 2,452 flops
-  in each of chains 0 to 7 through the four slices, 0 mismatches) and of both
+  levels (run `top_route_6`: 9 top chains, 2,447 to 2,452 flops in chains 0
+  to 7 through the four slices and 62 in chain 8, 0 mismatches) and of both
   placed levels (run `scan_shift_placed`).
-- The top to GDS and its whole sign-off run (run `top_route_2`); clock tree
-  figures of both routed levels (`make clock-tree`): slice skew 118 ps and
-  insertion 293 ps at SS, top 157 ps and 435 ps, clock-pin slew at TT 41.8 ps
-  and 53.1 ps (earliest to latest register arrival, so wider than sign-off's
-  skew figure).
+- The top to GDS and its whole sign-off run at both levels: run
+  `top_route_6` (19 of 29 checks pass, five open, listed below) on the
+  slice of run `slice_route_5` (`SIGNOFF PASS`); flat timing, the scan shift
+  simulation and the clock tree figures (`make clock-tree`) of that
+  layout: slice skew 116.4 ps and insertion 292.8 ps at SS, top 157.3 ps
+  and 433.0 ps, clock-pin slew at TT 44.0 ps and 51.5 ps (earliest to
+  latest register arrival, so wider than sign-off's skew figure). Shift
+  mode passes in flat timing (+209.6 ps setup at SS).
+- The ECO frees the nets around a cell that the router names in DRT-1231,
+  and a round's last attempt frees every net (commit `d155cfe`); round 2 of
+  run `top_route_6` then passed at its first attempt.
 
 Open:
-- The routed top with the fixes for run `top_route_2`: 1.8 um M8 and M9
-  straps at 6 um and bumps on a 40 um grid for each rail, each as a 16 um
-  pad (`signoff/ketou_tmu.bumps.toml`, written by `scripts/bump_sources.py`
-  from the grid's `bumps.txt`); one useful-skew buffer at the sample
-  register; clock gate delay chains built again at their measured stage
-  delay; smaller delay cells on setup paths in the ECO; a 30 ps boundary
-  hold margin; the slices' `scan_in` pins listed as inserted; the RTL of
-  commit `33094d9`; the reset inputs' delay in the functional and shift
-  SDC counted from the clock edge (they started 464 ps late, behind the
-  shift mode's -89.2 ps); a scan stitch that ends chain 8 on no
-  synchronizer's first stage. Run `top_route_4` routed with 0 violations
-  and +3.0 ps of setup in the flow's timing and was in ECO round 2 when its
-  machine was replaced; its build was lost. Run `top_route_5`, on the views
-  of `slice_route_5`, met setup at global route (+9.8 ps at SS, hold -0.8 ps
-  at FF before the ECO, no overflow), but its detailed routing stalled
-  between 71 and 99 violations from its fourth iteration to its 27th and
-  was stopped. All of them lay at the north slices' M5 pins, where a core
-  M6 strap ran 0.15 um under the slices' pin edge with the M5 straps ending
-  on it; the core's M5 and M6 straps now keep 1 um from each slice's pin
-  edge (commit `b5e62f9`, see the run's record). Run `top_route_6`, the
-  same placement and tree on that grid, routed with 0 violations after six
-  iterations (+4.2 ps of setup at SS, TNS 0, hold -4.9 ps at SS and -1.1 ps
-  at FF before the ECO); its ECO round 1 passed (731 hold buffers, 0
-  routing violations), and round 2 and the finish were running when this
-  README was last changed; the session's end stops them. No top has a
-  sign-off result on these fixes yet: the next steps are the top's ECO
-  rounds, finish and whole sign-off run, then `make flat-timing`,
-  `make scan-shift` and `make clock-tree` on the result.
-- The top's own cell count (24,513 placed in run `top_route_5`) is over its
-  planned 17,000.
-- Top (run `top_route_2`): 18 of 29 checks pass, among them routing, DRC,
-  LVS, power, bench, coverage and mutants. It misses setup by 16.4 ps (a
-  hold delay cell after the merge of the fill engine and `req_data` paths),
-  port skew (62.9 ps against 47.2 ps, from the useful skew at the sample
-  register), IR drop (VSS 7.79% against 1.5%; two bump sites lie off their
-  straps), structure and slew (the old `scan_out[8]` buffer, which the
-  stitch now removes), the shift SDC's reset bound against the max-delay
-  limit, equivalence of the slices' `scan_in` pins, the RTL comparison
-  (`l2_rd_ready` and 540 registers, not diagnosed), the sensor alarm's
-  crossing entry, and gate-level runs started at all ones (a slice assertion
-  before reset). `levels` stays open while the slice misses IR.
-- Flat timing (`make flat-timing`, run `top_route_2`): setup -16.4 ps as at the
-  top; boundary setup at least 103 ps; boundary hold 22.0 ps at FF into
-  `u_slice2`, under the 25 ps margin; port hold -15.3 ps flat, because the SDC's
-  reference register lies at the mean of all registers, the slices' included.
-- Shift mode: with the reset bound back at 943 ps, flat timing of run
-  `top_route_2` read shift setup -89.2 ps at SS on the `rst_n` paths (TNS
-  -9,023 ps). The SDC now counts the reset inputs from the clock edge, where
-  they had started 464 ps late; flat timing has not been run on it yet.
+- The top's layout with the ECO fixes of commit `cd0e1d8`, which address
+  four of the five open sign-off checks of run `top_route_6`: scan chain 8
+  ends on stage 2 of the pclk acknowledge synchronizer (crossings); the
+  tie net `_22127_` reaches its five buffers at 388 ps of slew against
+  320 ps (electrical); three `req_data` inputs miss setup by up to 7.3 ps
+  through hold cells that ECO round 2 added (slack); `l2_req_valid` sits
+  62 ps after the mean clock arrival behind its own clock buffer, against
+  47 ps of port skew (clocks). ECO rounds 3 and 4 with these fixes were
+  running when this README was last changed; no sign-off result exists
+  for them yet.
+- IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5%, worst at the
+  four slices' supply nodes; the top's own cells drop at most 1.10% and
+  1.19%. The sparse M7 straps between the M8 mesh and the slices' M6 pins
+  are the likely bottleneck; no grid change has been tried, and one needs
+  the top rebuilt from its grid stage.
+- Flat timing (run `top_route_6`): boundary hold out of slice 0 is 21.6 ps
+  at FF, under the 25 ps margin (`u_chroma_quad.quad[26]` to
+  `u_return_crossbar.pixels_cb[26]`); the ECO's boundary repair reads 30 ps
+  on the slice's views, 8 ps more than flat timing. Port hold reads -6.2 ps
+  at SS flat (`req_data[69]`), because flat timing takes the SDC's reference
+  register from the mean of all registers, the slices' included (382.3 ps
+  against sign-off's 433.0 ps). Func SS and FF fail the script for these.
+- The top's own cell count (24,513 placed, 28,817 in the final layout) is
+  over its planned 17,000.
+- Three surviving mutants, which record `mutants_1` lists as changing no
+  output under any legal input (sign-off's mutants check passes at 93.3%).
 
 Every open sign-off check is listed in `signoff/pending` with its reason.
 
