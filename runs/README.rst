@@ -28,7 +28,7 @@ slice_route_4       7dc43ec  sign-off         +5.2        0.0       +8.6        
 slice_route_5       0848302  sign-off        +14.3        0.0       +9.2         0      0      3,378.0
 top_route_4         33094d9  ECO (lost)       +3.0        0.0       -2.7         0      0            .
 top_route_5         a2a030f  global route     +9.8        0.0       -0.8         0     85            .
-top_route_6         d155cfe  sign-off         -7.3      -16.0       +8.0         0      0      4,494.5
+top_route_6         cd0e1d8  sign-off         +8.2        0.0       +8.6         0      0      4,499.6
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -52,5 +52,5 @@ slice_route_4       ECO rounds again with sign-off's port reference and SRAM clo
 slice_route_5       slice rebuilt from synthesis in an empty folder (today's RTL); SIGNOFF PASS
 top_route_4         top with the fixes for top_route_2, routed clean; its build was lost in ECO round 2
 top_route_5         top on slice_route_5; detailed routing stalled at M5 strap ends under the north slices
-top_route_6         top on the grid that keeps 1 um from the slices' pin edge; routed clean, to GDS; whole sign-off, flat timing
+top_route_6         top on the grid that keeps 1 um from the slices' pin edge; four ECO rounds, GDS; SIGNOFF OPEN (ir)
 ==================  ===============================================================

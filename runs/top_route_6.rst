@@ -12,8 +12,10 @@ route-top``, 8 threads; synthesis and floorplan as in run ``top_route_5``).
 Placement and the clock tree came out the same as in that run (the same
 slack figures to the tenth of a picosecond), so the run compares the two
 grids alone. Its ECO rounds and finish (``make -f flow/top.mk final-top
-final-picture-top``) were started on the final views of run
-``slice_route_5`` and were still running when this record was written.
+final-picture-top``) read the final views of run ``slice_route_5``: round 1
+at commit ``b5e62f9``, round 2 at ``d155cfe``, rounds 3 and 4 and the finish
+at ``cd0e1d8`` (the ECO script's changes between them are given below). A
+rebuild from a clean checkout runs all four rounds with the latest script.
 
 2 Result so far
 ===============
@@ -225,8 +227,113 @@ gave the 18 loads of ``_22127_`` (394.5 ps) their own tie cells, and moved
 ``l2_req_valid`` to ``clknet_leaf_44_clk_regs`` (432.3 ps against a mean of
 433.0 ps). Boundary hold and IR are not addressed by it.
 
-A first round 3 at commit ``cd0e1d8``'s parent ran to its end but did not
-write its database: ``eco.tcl`` was edited while the session ran, and
-OpenROAD reads its script as it goes, so the session read the new text at
-the old offset and stopped (``invalid command name "moved"``) after the
-router had finished. Scripts are no longer edited while a run uses them.
+A first round 3, started on an earlier form of these fixes, ran to its
+end but did not write its database: ``eco.tcl`` was edited while the
+session ran, and OpenROAD reads its script as it goes, so the session read
+the new text at the old offset and stopped (``invalid command name
+"moved"``) after the router had finished. Scripts are no longer edited
+while a run uses them.
+
+7 ECO rounds 3 and 4 at commit cd0e1d8
+======================================
+
+``make -f flow/top.mk final-top final-picture-top`` ran rounds 3 and 4 and
+the finish on ``eco2.odb`` and its extraction (``eco2.spef``, from the new
+rule of ``flow/top.mk``). Round 3 (2,336 s) started from the three netlist
+fixes above, 5 slew misses, setup -5.3 ps and hold +8.0 ps in the flow's
+timing. It moved ``ack_stage3`` behind ``sync_out``, gave the 18 loads of
+``_22127_`` their own tie cells, moved ``l2_req_valid`` to
+``clknet_leaf_44_clk_regs``, swapped one cell's Vt for setup and added 42
+hold buffers; 2,654 cells were freed, 3,861 nets rerouted, with 0 routing
+violations and no DRT-1231. Round 4 found nothing to repair (setup +9.9 ps,
+hold +8.6 ps, no slew, capacitance or clock-pin miss, no chain, tie or port
+register to fix) and wrote its input unchanged in 115 s. The finish took
+129 s. The final top holds 28,877 logic cells, 2,143 of them SLVT (7.4%).
+
+8 Sign-off of the final layout
+==============================
+
+The whole run on the final layout (``signoff run signoff/ketou_tmu.toml -j
+8 --record``, about 20 minutes) passed 24 checks. Crossings, electrical,
+slack and clocks passed and failed only on their pending rows, which were
+then removed; IR stays open:
+
+::
+
+    FAIL  crossings    fail pending/*: nothing fails under the pending row ketou_tmu:crossings: remove the row
+    FAIL  electrical   fail pending/*: nothing fails under the pending row ketou_tmu:electrical: remove the row
+    FAIL  slack        fail pending/*: nothing fails under the pending row ketou_tmu:slack: remove the row
+    FAIL  clocks       fail pending/*: nothing fails under the pending row ketou_tmu:clocks: remove the row
+    OPEN  ir           drop/VDD: 1.7976 % (at most 1.5), 11.3 mV at u_slice2 (58.266, 44.193)
+                       drop/VSS: 2.2024 % (at most 1.5), 13.9 mV at u_slice1 (177.498, 178.983)
+    PASS  drc          3 of 3 items passed, 1135 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL ketou_tmu (not signed off): 24 passed; failed: crossings, slack, clocks,
+    electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The same run again with those rows removed, the one that ``runs/signoff.csv``
+records:
+
+::
+
+    OPEN  ir           1 of 3 items passed, 575 s
+            fail drop/VDD: 1.7976 % (at most 1.5), 11.3 mV at u_slice2 (58.266, 44.193)
+            fail drop/VSS: 2.2024 % (at most 1.5), 13.9 mV at u_slice1 (177.498, 178.983)
+    SIGNOFF OPEN ketou_tmu (not signed off): 28 passed; open: ir; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+The following table gives sign-off's main figures for the final layout.
+
+==========================  ==================================================
+Figure                      Value
+==========================  ==================================================
+die                         235.9 x 223.6 um (52,732 um2)
+placed cells                28,877 (top's own, with the ECO cells)
+cell area, utilization      4,500 um2, 85.9%
+wire length                 298,949 um, 316,156 vias, 0 router violations
+power (workload)            232.5 mW (220.6 mW in macros and slices)
+setup slack, func           +8.2 ps SS, +129.6 ps TT, +190.5 ps FF
+hold slack, func            +10.1 ps SS, +11.7 ps TT, +8.6 ps FF
+shift mode                  setup +208.5 ps SS, hold +8.6 ps FF
+clock skew, port skew       88.6 ps, 42.4 ps at SS (limit 47.2)
+clock-pin slew at TT        31.5 ps (limit 60)
+IR drop                     VDD 1.80%, VSS 2.20%; the top's own cells 1.10%
+                            and 1.20%
+DRC                         0 (78,244 stock markers not judged)
+mutants                     93.3% (control 95.0%), the same three survivors
+==========================  ==================================================
+
+.. image:: ../doc/images/ketou_tmu_final_top_route_6.png
+
+The final top after round 4 (``final.png``).
+
+9 Project checks on the final layout
+====================================
+
+Flat timing (``scripts/flat_timing.sh`` on this layout's sign-off netlists
+and parasitics and those of run ``slice_route_5``):
+
+=============  =========  ========  ================================  ========
+Mode, corner   Setup      Hold      Boundary hold (slice 0 to 3)      Result
+=============  =========  ========  ================================  ========
+func SS        +13.5      -9.3      67.3, 94.8, 80.8, 110.4           FAIL
+func FF        +178.6     -0.5      21.4, 39.7, 26.8, 44.2            FAIL
+shift SS       +208.5     +25.5     93.6, 164.2, 105.9, 123.5         PASS
+shift FF       +584.0     +8.6      31.4, 73.2, 36.8, 46.5            PASS
+=============  =========  ========  ================================  ========
+
+Both func hold misses are port hold on ``req_data`` inputs into the request
+queue (``req_data[69]`` at both corners, ``req_data[77]`` at SS), read
+against flat timing's reference register, whose clock arrival is the mean
+over all registers, the slices' included: 235.1 ps at FF against
+sign-off's 262.6 ps. Boundary hold out of slice 0 stays at 21.4 ps at FF,
+under the 25 ps margin, as on the round-2 layout.
+
+Clock tree figures (``make clock-tree``): the top's insertion is 433.1 ps
+at SS (skew 153.8 ps, earliest to latest), 324.3 ps at TT (116.5 ps) and
+262.6 ps at FF (95.8 ps); its worst clock-pin slew is 50.1 ps at TT, at
+the header SRAM's clock pin. The slice's figures are those of section 5.
+
+The scan shift simulation (``make scan-shift``) on the final netlists
+passes with 0 mismatches in every chain of both levels; chain 8 still holds
+62 flops, now ending on ``ack_stage3``.

@@ -11,22 +11,26 @@ the analog team's thermal sensor as a black box.
 The design is **not signed off** as a whole. The slice is: run
 `slice_route_5` (commit `0848302`), built from synthesis in an empty folder,
 ends in `SIGNOFF PASS tmu_slice`, with setup +14.3 ps at SS, hold +9.2 ps
-at FF and VDD drop 0.393%. The top of run `top_route_6` (commit `d155cfe`,
-on the views of `slice_route_5`) reached GDS, and its whole sign-off run
-passes 19 checks, among them equivalence, the RTL comparison, structure,
-SDC, levels, routing, DRC, LVS, gate-level simulation and mutants; it misses
-setup by 7.3 ps on three `req_data` inputs, port skew on one register, the
-slew of one tie net, one synchronizer crossing at the end of scan chain 8,
-and IR drop (VDD 1.80%, VSS 2.20% against 1.5%). The ECO has fixes for all
-of these but IR since commit `cd0e1d8`; their layout had not reached
-sign-off when this file was last changed (see Status). The figures in this
-file come from the runs that they name; the README's own text is as of the
-commit that last changed it.
+at FF and VDD drop 0.393%. The top of run `top_route_6` (ECO rounds 3 and 4
+and the finish at commit `cd0e1d8`, on the views of `slice_route_5`)
+reached GDS, and its whole sign-off run ends in `SIGNOFF OPEN ketou_tmu`
+(28 checks pass, IR drop open):
+setup +8.2 ps at SS, hold +8.6 ps at FF, port skew 42.4 ps, DRC and LVS
+clean, equivalence and RTL comparison pass; VDD drops 1.80% and VSS 2.20%
+against the top's 1.5%, worst at the slices' supply nodes (see Status).
+The figures in this file come from the runs that they name; the README's
+own text is as of the commit that last changed it.
 
 ![Routed slice](doc/images/tmu_slice_routed.png)
 
 The routed slice of run `slice_route_5`: the eight SRAMs along the north edge
 and the decoder and read path below them.
+
+![Final top](doc/images/ketou_tmu_final_top_route_6.png)
+
+The final top of run `top_route_6`: the four slices as their abstracts, two
+mirrored pairs around the spine, with the header SRAMs at the spine's west
+end and the sensor in its keep-out.
 
 ## Targets and results
 
@@ -37,17 +41,17 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top -7.3 ps (miss, 3 endpoints) | `slice_route_5`, `top_route_6` |
-| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +8.0 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +8.2 ps | `slice_route_5`, `top_route_6` |
+| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +8.6 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Cells per slice, as placed | about 24,000 | 25,088 routed (19,642 placed) | `slice_route_5` |
-| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,817 in the final layout (over, see `top_place_1`) | `top_route_6` |
+| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,877 in the final layout (over, see `top_place_1`) | `top_route_6` |
 | Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
 | SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_6` |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_6` (placed) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.80%, VSS 2.20% (miss), at the slices' supply nodes; the top's own cells 1.10% and 1.19% | `slice_route_5`, `top_route_6` |
-| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 31.6 ps | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.80%, VSS 2.20% (miss), at the slices' supply nodes; the top's own cells 1.10% and 1.20% | `slice_route_5`, `top_route_6` |
+| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 31.5 ps | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
@@ -103,41 +107,39 @@ Closed:
   to 7 through the four slices and 62 in chain 8, 0 mismatches) and of both
   placed levels (run `scan_shift_placed`).
 - The top to GDS and its whole sign-off run at both levels: run
-  `top_route_6` (19 of 29 checks pass, five open, listed below) on the
-  slice of run `slice_route_5` (`SIGNOFF PASS`); flat timing, the scan shift
-  simulation and the clock tree figures (`make clock-tree`) of that
-  layout: slice skew 116.4 ps and insertion 292.8 ps at SS, top 157.3 ps
-  and 433.0 ps, clock-pin slew at TT 44.0 ps and 51.5 ps (earliest to
-  latest register arrival, so wider than sign-off's skew figure). Shift
-  mode passes in flat timing (+209.6 ps setup at SS).
-- The ECO frees the nets around a cell that the router names in DRT-1231,
-  and a round's last attempt frees every net (commit `d155cfe`); round 2 of
-  run `top_route_6` then passed at its first attempt.
+  `top_route_6` on the slice of run `slice_route_5` (`SIGNOFF PASS`). The
+  top passes every check but `ir` (listed in `signoff/pending`), among them
+  slack, clocks, crossings, electrical, equivalence, the RTL comparison,
+  structure, SDC, levels, routing, DRC, LVS, gate-level simulation and
+  mutants. Flat timing, the scan shift simulation and the clock tree
+  figures (`make clock-tree`) of that layout: slice skew 116.4 ps and
+  insertion 292.8 ps at SS, top 153.8 ps and 433.1 ps, clock-pin slew at TT
+  44.0 ps and 50.1 ps (earliest to latest register arrival, so wider than
+  sign-off's skew figure). Shift mode passes in flat timing.
+- The top's ECO (flow/top/eco.tcl, four rounds) frees the nets around a
+  cell that the router names in DRT-1231 and, in a round's last attempt,
+  every net; keeps scan chains off synchronizer stages at their ends; gives
+  each load of a slow tie net its own tie cell; moves a port register off
+  its own clock buffer to a leaf at the mean arrival; and keeps 15 ps of
+  setup in the hold repair of its last two rounds. Each came from a
+  sign-off or router miss of run `top_route_6`.
 
 Open:
-- The top's layout with the ECO fixes of commit `cd0e1d8`, which address
-  four of the five open sign-off checks of run `top_route_6`: scan chain 8
-  ends on stage 2 of the pclk acknowledge synchronizer (crossings); the
-  tie net `_22127_` reaches its five buffers at 388 ps of slew against
-  320 ps (electrical); three `req_data` inputs miss setup by up to 7.3 ps
-  through hold cells that ECO round 2 added (slack); `l2_req_valid` sits
-  62 ps after the mean clock arrival behind its own clock buffer, against
-  47 ps of port skew (clocks). ECO rounds 3 and 4 with these fixes were
-  running when this README was last changed; no sign-off result exists
-  for them yet.
 - IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5%, worst at the
   four slices' supply nodes; the top's own cells drop at most 1.10% and
-  1.19%. The sparse M7 straps between the M8 mesh and the slices' M6 pins
+  1.20%. The sparse M7 straps between the M8 mesh and the slices' M6 pins
   are the likely bottleneck; no grid change has been tried, and one needs
   the top rebuilt from its grid stage.
-- Flat timing (run `top_route_6`): boundary hold out of slice 0 is 21.6 ps
-  at FF, under the 25 ps margin (`u_chroma_quad.quad[26]` to
-  `u_return_crossbar.pixels_cb[26]`); the ECO's boundary repair reads 30 ps
-  on the slice's views, 8 ps more than flat timing. Port hold reads -6.2 ps
-  at SS flat (`req_data[69]`), because flat timing takes the SDC's reference
-  register from the mean of all registers, the slices' included (382.3 ps
-  against sign-off's 433.0 ps). Func SS and FF fail the script for these.
-- The top's own cell count (24,513 placed, 28,817 in the final layout) is
+- Flat timing (run `top_route_6`, final layout): boundary hold out of
+  slice 0 is 21.4 ps at FF, under the 25 ps margin
+  (`u_chroma_quad.quad[26]` to `u_return_crossbar.pixels_cb[26]`); the
+  ECO's boundary repair reads 30 ps on the slice's views, 8 ps more than
+  flat timing. Port hold reads -9.3 ps at SS and -0.5 ps at FF flat
+  (`req_data[69]` and `req_data[77]` into the request queue), because flat
+  timing takes the SDC's reference register from the mean of all
+  registers, the slices' included (235.1 ps at FF against sign-off's
+  262.6 ps). Func SS and FF fail the script for these; shift mode passes.
+- The top's own cell count (24,513 placed, 28,877 in the final layout) is
   over its planned 17,000.
 - Three surviving mutants, which record `mutants_1` lists as changing no
   output under any legal input (sign-off's mutants check passes at 93.3%).
