@@ -114,6 +114,8 @@ signoff:
 	signoff run signoff/tmu_slice.toml -j 8
 	$(MAKE) --no-print-directory final-top
 	signoff run signoff/ketou_tmu.toml -j 8
+	$(MAKE) --no-print-directory -f flow/slice.mk check-slice
+	$(MAKE) --no-print-directory -f flow/top.mk check-top
 	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing
 
 clean:

@@ -16,6 +16,10 @@ final-picture-top``) read the final views of run ``slice_route_5``: round 1
 at commit ``b5e62f9``, round 2 at ``d155cfe``, rounds 3 and 4 and the finish
 at ``cd0e1d8`` (the ECO script's changes between them are given below). A
 rebuild from a clean checkout runs all four rounds with the latest script.
+Commit ``cd0e1d8`` also changed ``flow/top/corners.tcl``, which the clock
+tree and routing stages read: ``repair_hold`` passes ``-setup_margin`` to
+repair_timing, 0 unless a caller names one, which is repair_timing's own
+default, so those stages' commands are the same; they were not run again.
 
 2 Result so far
 ===============
