@@ -139,8 +139,15 @@ Open:
   timing takes the SDC's reference register from the mean of all
   registers, the slices' included (235.1 ps at FF against sign-off's
   262.6 ps). Func SS and FF fail the script for these; shift mode passes.
-- The top's own cell count (24,513 placed, 28,877 in the final layout) is
-  over its planned 17,000.
+- `make signoff` as one command from a clean checkout has not been run end
+  to end: the slice of run `slice_route_5` was rebuilt from synthesis in an
+  empty folder, and the top of run `top_route_6` was built stage by stage
+  from the databases of earlier stages, with the commits that its record
+  names. A clean rebuild runs the ECO script of today in all four rounds.
+- Cell counts against the estimates of the Ketou-TMU requirements (item 3,
+  Throughput; estimates, not limits):
+  slice 19,642 placed against about 24,000 (run `slice_route_5`), the top's
+  own 24,513 placed against about 17,000 (run `top_route_6`).
 - Three surviving mutants, which record `mutants_1` lists as changing no
   output under any legal input (sign-off's mutants check passes at 93.3%).
 
