@@ -131,9 +131,13 @@ simulation, mutants, DRC and goals pass. Of the 10 misses of run
 - ir: VDD drops 1.80% and VSS 2.20% (against 7.79% in run ``top_route_2``),
   worst at the four slices' supply nodes, where each slice's 52.6 mW
   enters the top grid. The top's own cells drop at most 1.10% and 1.19%
-  (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The sparse M7 straps
-  between the M8 mesh and the slices' M6 pins are the likely bottleneck;
-  no grid change has been tried.
+  (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). Those files list one
+  node for each slice, at the slice's centre (58.266, 44.193 for
+  ``u_slice2``) on one of its M6 pin straps, and ``ir/VDD.current.csv``
+  shows the current leaving that node along the strap and its vias: the
+  IR run takes each slice's current in at one point, so the worst drop
+  includes the spread from it. The M7 straps run at a 10.8 um pitch; no
+  grid change has been tried.
 
 The following table gives sign-off's main figures for this layout.
 

@@ -127,9 +127,11 @@ Closed:
 Open:
 - IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5%, worst at the
   four slices' supply nodes; the top's own cells drop at most 1.10% and
-  1.20%. The sparse M7 straps between the M8 mesh and the slices' M6 pins
-  are the likely bottleneck; no grid change has been tried, and one needs
-  the top rebuilt from its grid stage.
+  1.20%. Sign-off's IR run puts each slice's current at one node, the
+  slice's centre on one of its M6 pin straps (its `ir/VDD.voltage.csv`
+  lists one node for each slice), so the worst drop includes the spread
+  from that point. No grid change has been tried; one needs the top
+  rebuilt from its grid stage.
 - Flat timing (run `top_route_6`, final layout): boundary hold out of
   slice 0 is 21.4 ps at FF, under the 25 ps margin
   (`u_chroma_quad.quad[26]` to `u_return_crossbar.pixels_cb[26]`); the
