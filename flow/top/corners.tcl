@@ -78,10 +78,13 @@ proc register_spread_ps {corner} {
 # Slice boundary paths are one wire and a cell or two long, and they need
 # 25 ps of hold slack where the rest of the top needs a few. repair_timing
 # takes one margin for all paths, so the boundary endpoints that stay under
-# 30 ps get a delay cell in front of them, one a round, at both corners.
-# Flat timing read the boundary hold into u_slice2 at 22.0 ps where the top
-# with the slice's view read over 25 ps (run top_route_2), so the top keeps
-# 5 ps more.
+# boundary_hold_margin_ps get a delay cell in front of them, one a round, at
+# both corners. Flat timing reads boundary hold below what the top reads
+# with the slice's views: into u_slice2 at 22.0 ps where the views read over
+# 25 ps (run top_route_2), and out of u_slice0 at 21.4 ps at FF where the
+# views read 30.0 ps (run top_route_6), 8.6 ps less. The top keeps 15 ps over
+# the 25 ps that flat timing must see.
+set ::boundary_hold_margin_ps 40
 # Path ends are freed by the next search, so each search is read at once.
 proc boundary_endpoints {margin_ps} {
   set inputs  [get_pins -of_objects [get_cells u_slice*] -filter "direction == input"]
@@ -126,8 +129,8 @@ proc repair_hold {margin_ps parasitics {setup_margin_ps 0}} {
   repair_timing -hold -hold_margin $margin_ps -setup_margin $setup_margin_ps -max_buffer_percent 20
   set_dont_use $delay_cells
   for {set round 1} {$round <= 4} {incr round} {
-    set pins [boundary_endpoints 30]
-    puts "boundary hold round $round: [llength $pins] endpoints under 30 ps"
+    set pins [boundary_endpoints $::boundary_hold_margin_ps]
+    puts "boundary hold round $round: [llength $pins] endpoints under $::boundary_hold_margin_ps ps"
     if {![llength $pins]} break
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set index 0

@@ -306,10 +306,12 @@ set work [list \
   cap       [sta::max_capacitance_violation_count] \
   clock     [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}] \
   setup_ps  [expr {1e12 * [sta::worst_slack_scene $scene_ss max]}] \
-  hold_ps   [expr {1e12 * min([sta::worst_slack_scene $scene_ss min], [sta::worst_slack_scene $scene_ff min])}]]
+  hold_ps   [expr {1e12 * min([sta::worst_slack_scene $scene_ss min], [sta::worst_slack_scene $scene_ff min])}] \
+  boundary  [llength [boundary_endpoints $::boundary_hold_margin_ps]]]
 puts "eco: $round starts from $work"
 if {[dict get $work scan_tail] == 0 && [dict get $work tie] == 0 && [dict get $work port_clock] == 0 \
     && [dict get $work slew] == 0 && [dict get $work cap] == 0 && [dict get $work clock] == 0 \
+    && [dict get $work boundary] == 0 \
     && [dict get $work setup_ps] >= $setup_margin - 3 && [dict get $work hold_ps] >= $hold_margin - 3} {
   puts "eco: $round has nothing to repair and writes its input unchanged"
   write_db $::env(ECO_OUT)

@@ -56,8 +56,37 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells tmu_slice -halo {0 0 0 0}
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+# Each slice draws about 53 mW through its M6 pins. With the core's M7
+# straps alone over the slices (each net every 10.8 um), the top's IR drop
+# of run top_route_6 was worst at the slices' supply nodes: VDD 1.80% and
+# VSS 2.20% against the top's 1.5%, while the top's own cells dropped at
+# most 1.10% and 1.20%. Current from a slice pin ran up to 4.6 um along the
+# 0.288 um M6 pin before it met an M7 strap of its net (sign-off's
+# ir/VSS.current.csv).
+# The top routes no signal over a slice (its pins face the spine, and M7 is
+# its only layer there), so each slice gets its own grid with twelve M7
+# straps in every 10.8 um, 0.9 um apart: the core's two straps stay where
+# they are, so that they run on into the spine on the same net, and ten
+# more alternate between the nets around them. Along each M6 pin, the M7
+# straps of its net stand at most 2.7 um apart.
+set m7_pitch  10.8
+set m7_step   0.9
+set m7_nets   {VDD VSS VDD VSS VDD VSS VSS VDD VSS VDD VSS VDD}
+set core_m7_x [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron]) + 4.0}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tmu_slice"} continue
+  set grid  slice_[$inst getName]
+  set inst_x [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [$inst getName] -halo {0 0 0 0}
+  # A macro grid's offset counts from the instance's edge; each strap is
+  # placed at the core pattern's position plus its step.
+  foreach net $m7_nets index [lsearch -all $m7_nets *] {
+    set offset [expr {fmod($core_m7_x + $index * $m7_step - $inst_x + 100 * $m7_pitch, $m7_pitch)}]
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch $m7_pitch -offset $offset -nets $net
+  }
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.114
+}
 
 # ----------------------------------------------------------------------------
 # Header SRAMs

@@ -125,18 +125,20 @@ Closed:
   sign-off or router miss of run `top_route_6`.
 
 Open:
-- IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5%, worst at the
-  four slices' supply nodes; the top's own cells drop at most 1.10% and
-  1.20%. Sign-off's IR run puts each slice's current at one node, the
-  slice's centre on one of its M6 pin straps (its `ir/VDD.voltage.csv`
-  lists one node for each slice), so the worst drop includes the spread
-  from that point. No grid change has been tried; one needs the top
-  rebuilt from its grid stage.
+- IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5% (run
+  `top_route_6`), worst at the four slices' supply nodes; the top's own
+  cells drop at most 1.10% and 1.20%. Sign-off's IR run feeds each slice's
+  current into the nodes of its M6 pins on one column at the slice's centre
+  (its `ir/VSS.current.csv`), and a VSS pin there met the core's M7 straps
+  only every 10.8 um. The grid (`flow/top/pdn.tcl`) now gives each slice
+  twelve M7 straps in every 10.8 um; run `top_route_7` rebuilds the top
+  from that grid stage and has no result yet.
 - Flat timing (run `top_route_6`, final layout): boundary hold out of
   slice 0 is 21.4 ps at FF, under the 25 ps margin
   (`u_chroma_quad.quad[26]` to `u_return_crossbar.pixels_cb[26]`); the
   ECO's boundary repair reads 30 ps on the slice's views, 8 ps more than
-  flat timing. Port hold reads -9.3 ps at SS and -0.5 ps at FF flat
+  flat timing. The boundary repair's margin is now 40 ps
+  (`flow/top/corners.tcl`), first used by run `top_route_7`. Port hold reads -9.3 ps at SS and -0.5 ps at FF flat
   (`req_data[69]` and `req_data[77]` into the request queue), because flat
   timing takes the SDC's reference register from the mean of all
   registers, the slices' included (235.1 ps at FF against sign-off's
