@@ -116,7 +116,11 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_DIR)/flow/top/cts.tcl $(TOP_
 
 cts-top: $(TOP_BUILD)/cts.odb
 
+# The cells that the ECO rounds' router named in DRT-1231 belong to one
+# routing, so a new routing starts without them (run top_route_7's rounds
+# read the three names of run top_route_6).
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/flow/top/route.tcl $(TOP_LATE)
+	rm -f $(TOP_BUILD)/eco.no_access
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/top/route.tcl
 
 route-top: $(TOP_BUILD)/routed.odb
