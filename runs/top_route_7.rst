@@ -1,0 +1,110 @@
+===============================================================
+Run top_route_7: top with a dense M7 grid over the slices
+===============================================================
+
+1 Setup
+=======
+
+The top of run ``top_route_6`` was built again from its grid stage with
+commit ``2227f3f`` (``make -f flow/top.mk final-top final-picture-top``, 8
+threads; synthesis, floorplan and scan as in run ``top_route_6``; the ECO
+rounds and finish on the final views of run ``slice_route_5``). The commit
+changes two things:
+
+- Grid (``flow/top/pdn.tcl``): each slice has a grid of its own with
+  twelve M7 straps in every 10.8 um, 0.9 um apart, where the core's grid
+  had two. The core's two stay in place and run on into the spine; the
+  ten others alternate between VDD and VSS. In run ``top_route_6`` the IR
+  run took each slice's current in at the nodes of its M6 pins on a column
+  at the slice's centre (sign-off's ``ir/VSS.current.csv``: the M6 pieces
+  from x = 58.266 um run 4.6 um west and 6.2 um east to the nearest VSS
+  strap on M7), and the worst drop of both nets stood there. The top routes
+  no signal over a slice: no M7 wire of run ``top_route_6`` lay inside a
+  slice's outline (its DEF, read by a short script).
+- Boundary hold (``flow/top/corners.tcl``): the repair of hold into and out
+  of the slices keeps 40 ps where it kept 30, since flat timing of run
+  ``top_route_6`` read 21.4 ps where the views read 30.0 ps; an ECO round
+  now counts those endpoints before it finds nothing to repair.
+
+The ECO rounds read a list of three cells that the router had named in
+DRT-1231 in run ``top_route_6`` (``eco.no_access``, left in the build
+folder), so every round also freed the nets of the cells within 10 um of
+them. Commit ``00c7bd8`` makes a new routing remove that list; a clean
+rebuild would not read it.
+
+2 Placement, clock tree and routing
+===================================
+
+Placement and the clock tree came out as in run ``top_route_6`` (the same
+slack and skew to the tenth of a picosecond); only the boundary figures
+moved, with the new margin. The route stage took 2,676 s and ended with 0
+routing violations (after iterations: 8972, 1229, 756, 24, 0).
+
+==================  ========  ========  =======  ===========  ============  =======
+Stage               WNS       TNS       Hold     Slice in     Slice out     Skew
+==================  ========  ========  =======  ===========  ============  =======
+clock tree, SS      +10.3     0.0       +5.3     126.3        102.2         49.7
+clock tree, FF      +194.7    0.0       +5.0     62.4         40.6          38.9
+global route, SS    +8.1      0.0       +5.1     138.4        96.4          67.1
+global route, FF    +196.0    0.0       +1.7     69.1         40.0          53.7
+detailed route, SS  -12.8     -23.6     +5.0     122.8        109.4         61.6
+detailed route, FF  +196.7    0.0       +1.3     59.7         45.6          54.2
+==================  ========  ========  =======  ===========  ============  =======
+
+(ps; hold is the worst of all endpoints, the slice columns are boundary
+hold, skew at each corner.) The boundary hold repair found 3, 1 and 0
+endpoints under 40 ps after the clock tree and 18, 4, 1 and 0 at global
+route.
+
+3 ECO rounds
+============
+
+Round 1 started from a chain ending on a synchronizer stage, the tie net
+``_22127_`` (576 ps at a load), 29 slew misses, 10 clock pins over their
+slew limit, setup -12.8 ps and hold +1.3 ps, and no boundary endpoint
+under 40 ps. It moved ``ack_stage3`` behind ``sync_out``, gave the 18
+loads of ``_22127_`` their own tie cells, gave the 10 clock pins buffers of
+their own and then moved the port register ``l2_req_valid`` (59.4 ps after
+the mean) to ``clknet_leaf_44_clk_regs``, and added 730 hold buffers. Its
+first attempt stopped on DRT-1231 at the SI pin of
+``u_apb_bridge_clk.core_error`` after 2,692 s; the second, with that
+cell's neighbourhood freed too (9,349 cells, 11,698 nets rerouted), passed
+in 3,068 s with 0 routing violations.
+
+Round 2 started from setup +10.1 ps and hold +5.6 ps, with no slew,
+capacitance, clock-pin, chain, tie, port-register or boundary work, and
+added 88 hold buffers. Its first attempt stopped on DRT-1231 at the SI pin
+of ``u_request_queue.g_entry[1].entry_data[29]`` after 2,447 s (4,767
+cells, 6,396 nets); its second attempt (6,075 cells, 7,682 nets) ROUND2_END
+
+
+4 Sign-off
+==========
+
+The grid change was judged on the round-1 layout before the rest of the
+run: sign-off's ir check alone (``signoff run COPY --only ir --out
+DIR``, where COPY is ``signoff/ketou_tmu.toml`` with ``files.odb`` set to
+``build/ketou_tmu/eco1.odb``; a configuration that was not committed):
+
+::
+
+    FAIL  ir           3 of 4 items passed, 267 s
+            fail pending/*: nothing fails under the pending row ketou_tmu:ir: remove the row
+    drop/VDD       pass  1.3462 % (at most 1.5), 8.48 mV at u_slice1 (177.498, 179.367)
+    drop/VSS       pass  1.1356 % (at most 1.5), 7.15 mV at _27979_ (35.775, 100.44)
+    drop/VDD_SENSE pass  0.23698 % (at most 1.5), 1.49 mV at u_sensor (115.832, 112)
+
+VDD drops 1.35% (1.80% in run ``top_route_6``), still worst at a slice's
+supply nodes, and VSS 1.14% (2.20%), now worst at a top cell in the
+spine's west part. The check fails only on the pending row, which the
+final layout's whole run is to decide. The whole sign-off of the final
+layout has not been run yet.
+
+
+5 Project checks
+================
+
+Flat timing, the clock tree figures and the scan shift simulation read
+the final layout and its whole sign-off run, and have not been run for
+this run yet.
+

@@ -18,6 +18,11 @@ reached GDS, and its whole sign-off run ends in `SIGNOFF OPEN ketou_tmu`
 setup +8.2 ps at SS, hold +8.6 ps at FF, port skew 42.4 ps, DRC and LVS
 clean, equivalence and RTL comparison pass; VDD drops 1.80% and VSS 2.20%
 against the top's 1.5%, worst at the slices' supply nodes (see Status).
+Run `top_route_7` (commit `2227f3f`) builds the top again from its grid
+stage with twelve M7 straps in every 10.8 um over each slice; on its
+round-1 ECO layout, sign-off's `ir` check alone reads VDD 1.35% and VSS
+1.14%. Its later ECO rounds, final layout and whole sign-off have not
+finished.
 The figures in this file come from the runs that they name; the README's
 own text is as of the commit that last changed it.
 
@@ -50,7 +55,7 @@ rests on their typical-only models, so it is an estimate.
 | Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
 | SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_6` |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_6` (placed) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.80%, VSS 2.20% (miss), at the slices' supply nodes; the top's own cells 1.10% and 1.20% | `slice_route_5`, `top_route_6` |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.80%, VSS 2.20% (miss), at the slices' supply nodes; the top's own cells 1.10% and 1.20%; with the new grid, on an ECO round-1 layout (`ir` check alone): VDD 1.35%, VSS 1.14% | `slice_route_5`, `top_route_6`, `top_route_7` (round 1) |
 | Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 31.5 ps | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
@@ -125,14 +130,17 @@ Closed:
   sign-off or router miss of run `top_route_6`.
 
 Open:
-- IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5% (run
-  `top_route_6`), worst at the four slices' supply nodes; the top's own
-  cells drop at most 1.10% and 1.20%. Sign-off's IR run feeds each slice's
-  current into the nodes of its M6 pins on one column at the slice's centre
-  (its `ir/VSS.current.csv`), and a VSS pin there met the core's M7 straps
-  only every 10.8 um. The grid (`flow/top/pdn.tcl`) now gives each slice
-  twelve M7 straps in every 10.8 um; run `top_route_7` rebuilds the top
-  from that grid stage and has no result yet.
+- IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5% in the final
+  layout of run `top_route_6`, worst at the four slices' supply nodes; the
+  top's own cells dropped at most 1.10% and 1.20%. Sign-off's IR run feeds
+  each slice's current into the nodes of its M6 pins on one column at the
+  slice's centre (its `ir/VSS.current.csv`), and a VSS pin there met the
+  core's M7 straps only every 10.8 um. The grid (`flow/top/pdn.tcl`) now
+  gives each slice twelve M7 straps in every 10.8 um. Run `top_route_7`
+  builds the top on it: its round-1 ECO layout reads VDD 1.35% and VSS
+  1.14% in sign-off's `ir` check alone; ECO rounds 2 to 4, the finish and
+  the whole sign-off of its final layout have not finished, so the
+  pending row stands.
 - Flat timing (run `top_route_6`, final layout): boundary hold out of
   slice 0 is 21.4 ps at FF, under the 25 ps margin
   (`u_chroma_quad.quad[26]` to `u_return_crossbar.pixels_cb[26]`); the
