@@ -75,7 +75,8 @@ Round 2 started from setup +10.1 ps and hold +5.6 ps, with no slew,
 capacitance, clock-pin, chain, tie, port-register or boundary work, and
 added 88 hold buffers. Its first attempt stopped on DRT-1231 at the SI pin
 of ``u_request_queue.g_entry[1].entry_data[29]`` after 2,447 s (4,767
-cells, 6,396 nets); its second attempt (6,075 cells, 7,682 nets) ROUND2_END
+cells, 6,396 nets); its second attempt (6,075 cells, 7,682 nets) was still
+running when this record was last written.
 
 
 4 Sign-off
