@@ -75,8 +75,15 @@ Round 2 started from setup +10.1 ps and hold +5.6 ps, with no slew,
 capacitance, clock-pin, chain, tie, port-register or boundary work, and
 added 88 hold buffers. Its first attempt stopped on DRT-1231 at the SI pin
 of ``u_request_queue.g_entry[1].entry_data[29]`` after 2,447 s (4,767
-cells, 6,396 nets); its second attempt (6,075 cells, 7,682 nets) was still
-running when this record was last written.
+cells, 6,396 nets); its second attempt (6,075 cells, 7,682 nets) passed in
+2,824 s with 0 routing violations.
+
+Round 3 started from setup -40.9 ps at SS and hold +7.1 ps, with nothing
+else to repair: as in run ``top_route_6``, round 2's hold cells on the
+``req_data`` inputs cost those paths their setup slack once routed. It
+added 20 hold buffers under its 15 ps setup margin and reroutes 6,264 nets
+(5,107 cells); it was still running when this record was last written, and
+round 4 and the finish have not run.
 
 
 4 Sign-off
@@ -98,9 +105,35 @@ DIR``, where COPY is ``signoff/ketou_tmu.toml`` with ``files.odb`` set to
 VDD drops 1.35% (1.80% in run ``top_route_6``), still worst at a slice's
 supply nodes, and VSS 1.14% (2.20%), now worst at a top cell in the
 spine's west part. The check fails only on the pending row, which the
-final layout's whole run is to decide. The whole sign-off of the final
-layout has not been run yet.
+final layout's whole run is to decide.
 
+The round-2 layout was judged the same way (``files.odb`` set to
+``build/ketou_tmu/eco2.odb``; ``--only slack,clocks,electrical,ir``):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 90 s
+    FAIL  slack        41 of 42 items passed, 90 s
+            fail setup/func/SS: -0.042486 ns (at least 0), req_data[90] to
+                 u_request_queue.g_entry[11].entry_data[90]$_DFF_P_/D; 8 of 10966 endpoints miss,
+                 by 0.2645 ns in all
+    FAIL  ir           3 of 4 items passed, 231 s
+            fail pending/*: nothing fails under the pending row ketou_tmu:ir: remove the row
+    PASS  clocks       16 of 16 items passed, 267 s
+    figures: period_ns=0.943 setup_slack_ns=-0.042486 hold_slack_ns=0.00586
+
+Clocks (port skew among them) and electrical pass, hold is +5.9 ps at FF
+and +10.9 ps at SS, IR reads VDD 1.35% and VSS 1.14% again, and setup
+misses by 42.5 ps on the ``req_data`` inputs, which round 3 repairs. The
+whole sign-off of the final layout has not been run yet.
+
+
+.. image:: ../doc/images/ketou_tmu_eco2_top_route_7.png
+
+The round-2 layout (``eco2.odb`` written out as DEF and drawn by
+``scripts/layout_picture.py`` with the LEFs of ``make picture-top``): the
+slices as their abstracts under the top's grid, the spine with the header
+SRAMs at its west end and the sensor in its keep-out.
 
 5 Project checks
 ================
@@ -109,3 +142,14 @@ Flat timing, the clock tree figures and the scan shift simulation read
 the final layout and its whole sign-off run, and have not been run for
 this run yet.
 
+6 How the run goes on
+=====================
+
+The run stopped with the session, in round 3. ``make -f flow/top.mk
+final-top final-picture-top`` goes on from ``eco2.odb`` and ``eco2.spef``
+where the build folder is kept (on a new checkout, the upstream databases
+need make's ``-o`` so that their scripts' new dates don't rebuild them).
+The build's ``eco.no_access`` then names five cells: the three of run
+``top_route_6`` and the two that rounds 1 and 2 named. The final layout
+then needs the whole sign-off (with the ir row removed if it passes),
+flat timing, the clock tree figures and the scan shift simulation.
