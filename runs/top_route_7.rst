@@ -81,15 +81,51 @@ cells, 6,396 nets); its second attempt (6,075 cells, 7,682 nets) passed in
 Round 3 started from setup -40.9 ps at SS and hold +7.1 ps, with nothing
 else to repair: as in run ``top_route_6``, round 2's hold cells on the
 ``req_data`` inputs cost those paths their setup slack once routed. It
-added 20 hold buffers under its 15 ps setup margin and reroutes 6,264 nets
-(5,107 cells); it was still running when this record was last written, and
-round 4 and the finish have not run.
+repaired the five setup endpoints (three cells given a faster Vt, one
+resized), added 20 hold buffers under its 15 ps setup margin and rerouted
+6,264 nets (5,107 cells) with 0 routing violations and no DRT-1231, in
+2,346 s. Round 4 started from setup +11.0 ps and hold +8.2 ps with nothing
+else to repair, and wrote its input unchanged in 108 s. The finish took
+155 s. The final top holds 28,855 logic cells, 2,132 of them SLVT (7.4%).
 
 
 4 Sign-off
 ==========
 
-The grid change was judged on the round-1 layout before the rest of the
+The whole run on the final layout (``signoff run signoff/ketou_tmu.toml -j
+8 --record --out build/signoff/ketou_tmu``, 18 minutes, with the ir row
+removed from ``signoff/pending`` before it started, leaving no row):
+
+::
+
+    PASS  slack        42 of 42 items passed, 90 s
+    PASS  clocks       16 of 16 items passed, 428 s
+    PASS  ir           3 of 3 items passed, 474 s
+    PASS  drc          3 of 3 items passed, 1058 s
+            note: 113059 markers lie in 19 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS ketou_tmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==================================================
+Figure                      Value
+==========================  ==================================================
+setup slack, func           +10.1 ps SS, +131.1 ps TT, +197.1 ps FF
+                            (``l2_rd_valid`` to the tracker's read pointer)
+hold slack, func            +10.2 ps SS, +11.5 ps TT, +8.2 ps FF
+shift mode                  setup +213.5 ps SS, hold +8.2 ps FF
+port skew (clk)             38.8 ps at SS (limit 47.2)
+clock-pin slew at TT        42.3 ps (limit 60)
+IR drop                     VDD 1.35% (at u_slice1), VSS 1.14%, VDD_SENSE 0.24%
+power (workload)            232.5 mW
+cell area, wire length      4,496.4 um2, 298,980 um
+mutants                     93.3% (control 95.0%), the same survivors
+==========================  ==================================================
+
+.. image:: ../doc/images/ketou_tmu_final_top_route_7.png
+
+The final top (``final.png``, written by ``make -f flow/top.mk
+final-picture-top``).
+
+Before that, the grid change was judged on the round-1 layout before the rest of the
 run: sign-off's ir check alone (``signoff run COPY --only ir --out
 DIR``, where COPY is ``signoff/ketou_tmu.toml`` with ``files.odb`` set to
 ``build/ketou_tmu/eco1.odb``; a configuration that was not committed):
@@ -139,17 +175,12 @@ SRAMs at its west end and the sensor in its keep-out.
 ================
 
 Flat timing, the clock tree figures and the scan shift simulation read
-the final layout and its whole sign-off run, and have not been run for
-this run yet.
+the final layout and its whole sign-off run; see section 6.
 
-6 How the run goes on
-=====================
+6 Still to run
+==============
 
-The run stopped with the session, in round 3. ``make -f flow/top.mk
-final-top final-picture-top`` goes on from ``eco2.odb`` and ``eco2.spef``
-where the build folder is kept (on a new checkout, the upstream databases
-need make's ``-o`` so that their scripts' new dates don't rebuild them).
-The build's ``eco.no_access`` then names five cells: the three of run
-``top_route_6`` and the two that rounds 1 and 2 named. The final layout
-then needs the whole sign-off (with the ir row removed if it passes),
-flat timing, the clock tree figures and the scan shift simulation.
+The final layout still needs flat timing (the boundary hold margin of 40
+ps is judged there), the clock tree figures and the scan shift simulation;
+they were started after the sign-off run and their results are not in this
+record. A rebuild from a clean checkout has not been run.

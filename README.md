@@ -8,21 +8,17 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-The design is **not signed off** as a whole. The slice is: run
+Both levels pass their whole sign-off runs. The slice: run
 `slice_route_5` (commit `0848302`), built from synthesis in an empty folder,
 ends in `SIGNOFF PASS tmu_slice`, with setup +14.3 ps at SS, hold +9.2 ps
-at FF and VDD drop 0.393%. The top of run `top_route_6` (ECO rounds 3 and 4
-and the finish at commit `cd0e1d8`, on the views of `slice_route_5`)
-reached GDS, and its whole sign-off run ends in `SIGNOFF OPEN ketou_tmu`
-(28 checks pass, IR drop open):
-setup +8.2 ps at SS, hold +8.6 ps at FF, port skew 42.4 ps, DRC and LVS
-clean, equivalence and RTL comparison pass; VDD drops 1.80% and VSS 2.20%
-against the top's 1.5%, worst at the slices' supply nodes (see Status).
-Run `top_route_7` (commit `2227f3f`) builds the top again from its grid
-stage with twelve M7 straps in every 10.8 um over each slice; on its
-round-1 ECO layout, sign-off's `ir` check alone reads VDD 1.35% and VSS
-1.14%. Its later ECO rounds, final layout and whole sign-off have not
-finished.
+at FF and VDD drop 0.393%. The top: run `top_route_7` (commit `2227f3f`,
+on the views of `slice_route_5`, with twelve M7 straps in every 10.8 um
+over each slice) reached GDS after four ECO rounds, and its whole sign-off
+run ends in `SIGNOFF PASS ketou_tmu` (29 checks pass): setup +10.1 ps at
+SS, hold +8.2 ps at FF, port skew 38.8 ps, IR drop VDD 1.35% and VSS 1.14%,
+DRC and LVS clean. Flat timing, the clock tree figures and the scan shift
+simulation of that layout have not been run yet; the figures of those
+checks below are from run `top_route_6` (see Status).
 The figures in this file come from the runs that they name; the README's
 own text is as of the commit that last changed it.
 
@@ -31,9 +27,9 @@ own text is as of the commit that last changed it.
 The routed slice of run `slice_route_5`: the eight SRAMs along the north edge
 and the decoder and read path below them.
 
-![Final top](doc/images/ketou_tmu_final_top_route_6.png)
+![Final top](doc/images/ketou_tmu_final_top_route_7.png)
 
-The final top of run `top_route_6`: the four slices as their abstracts, two
+The final top of run `top_route_7`: the four slices as their abstracts, two
 mirrored pairs around the spine, with the header SRAMs at the spine's west
 end and the sensor in its keep-out.
 
@@ -46,17 +42,17 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +8.2 ps | `slice_route_5`, `top_route_6` |
-| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +8.6 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +10.1 ps | `slice_route_5`, `top_route_7` |
+| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +8.2 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Cells per slice, as placed | about 24,000 | 25,088 routed (19,642 placed) | `slice_route_5` |
-| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,877 in the final layout (over, see `top_place_1`) | `top_route_6` |
+| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,855 in the final layout (over, see `top_place_1`) | `top_route_7` |
 | Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
-| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_6` |
+| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_7` |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_6` (placed) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.80%, VSS 2.20% (miss), at the slices' supply nodes; the top's own cells 1.10% and 1.20%; with the new grid, on an ECO round-1 layout (`ir` check alone): VDD 1.35%, VSS 1.14% | `slice_route_5`, `top_route_6`, `top_route_7` (round 1) |
-| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 31.5 ps | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.35%, VSS 1.14% | `slice_route_5`, `top_route_7` |
+| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 42.3 ps | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
@@ -112,15 +108,13 @@ Closed:
   to 7 through the four slices and 62 in chain 8, 0 mismatches) and of both
   placed levels (run `scan_shift_placed`).
 - The top to GDS and its whole sign-off run at both levels: run
-  `top_route_6` on the slice of run `slice_route_5` (`SIGNOFF PASS`). The
-  top passes every check but `ir` (listed in `signoff/pending`), among them
-  slack, clocks, crossings, electrical, equivalence, the RTL comparison,
-  structure, SDC, levels, routing, DRC, LVS, gate-level simulation and
-  mutants. Flat timing, the scan shift simulation and the clock tree
-  figures (`make clock-tree`) of that layout: slice skew 116.4 ps and
-  insertion 292.8 ps at SS, top 153.8 ps and 433.1 ps, clock-pin slew at TT
-  44.0 ps and 50.1 ps (earliest to latest register arrival, so wider than
-  sign-off's skew figure). Shift mode passes in flat timing.
+  `top_route_7` on the slice of run `slice_route_5` (`SIGNOFF PASS` at
+  both), with `signoff/pending` empty. Flat timing, the scan shift
+  simulation and the clock tree figures (`make clock-tree`) of run
+  `top_route_6`'s layout: slice skew 116.4 ps and insertion 292.8 ps at SS,
+  top 153.8 ps and 433.1 ps, clock-pin slew at TT 44.0 ps and 50.1 ps
+  (earliest to latest register arrival, so wider than sign-off's skew
+  figure). Shift mode passes in flat timing.
 - The top's ECO (flow/top/eco.tcl, four rounds) frees the nets around a
   cell that the router names in DRT-1231 and, in a round's last attempt,
   every net; keeps scan chains off synchronizer stages at their ends; gives
@@ -130,40 +124,35 @@ Closed:
   sign-off or router miss of run `top_route_6`.
 
 Open:
-- IR drop of the top: VDD 1.80% and VSS 2.20% against 1.5% in the final
-  layout of run `top_route_6`, worst at the four slices' supply nodes; the
-  top's own cells dropped at most 1.10% and 1.20%. Sign-off's IR run feeds
-  each slice's current into the nodes of its M6 pins on one column at the
-  slice's centre (its `ir/VSS.current.csv`), and a VSS pin there met the
-  core's M7 straps only every 10.8 um. The grid (`flow/top/pdn.tcl`) now
-  gives each slice twelve M7 straps in every 10.8 um. Run `top_route_7`
-  builds the top on it: its round-1 ECO layout reads VDD 1.35% and VSS
-  1.14% in sign-off's `ir` check alone; ECO rounds 2 to 4, the finish and
-  the whole sign-off of its final layout have not finished, so the
-  pending row stands.
+- Flat timing, the clock tree figures and the scan shift simulation of run
+  `top_route_7`'s final layout: not run yet (the figures here are from run
+  `top_route_6`, whose grid and boundary hold margin differ).
 - Flat timing (run `top_route_6`, final layout): boundary hold out of
   slice 0 is 21.4 ps at FF, under the 25 ps margin
   (`u_chroma_quad.quad[26]` to `u_return_crossbar.pixels_cb[26]`); the
   ECO's boundary repair reads 30 ps on the slice's views, 8 ps more than
   flat timing. The boundary repair's margin is now 40 ps
-  (`flow/top/corners.tcl`), first used by run `top_route_7`. Port hold reads -9.3 ps at SS and -0.5 ps at FF flat
+  (`flow/top/corners.tcl`), first used by run `top_route_7`. Port hold
+  reads -9.3 ps at SS and -0.5 ps at FF flat
   (`req_data[69]` and `req_data[77]` into the request queue), because flat
   timing takes the SDC's reference register from the mean of all
   registers, the slices' included (235.1 ps at FF against sign-off's
   262.6 ps). Func SS and FF fail the script for these; shift mode passes.
 - `make signoff` as one command from a clean checkout has not been run end
   to end: the slice of run `slice_route_5` was rebuilt from synthesis in an
-  empty folder, and the top of run `top_route_6` was built stage by stage
-  from the databases of earlier stages, with the commits that its record
-  names. A clean rebuild runs the ECO script of today in all four rounds.
+  empty folder, and the top of run `top_route_7` was built from its grid
+  stage on the synthesis, floorplan and scan databases of run
+  `top_route_6`, its ECO rounds reading three stale DRT-1231 names that a
+  clean build would not have (see its record).
 - Cell counts against the estimates of the Ketou-TMU requirements (item 3,
   Throughput; estimates, not limits):
   slice 19,642 placed against about 24,000 (run `slice_route_5`), the top's
-  own 24,513 placed against about 17,000 (run `top_route_6`).
+  own 24,513 placed against about 17,000 (runs `top_route_6` and
+  `top_route_7`, the same placement).
 - Three surviving mutants, which record `mutants_1` lists as changing no
   output under any legal input (sign-off's mutants check passes at 93.3%).
 
-Every open sign-off check is listed in `signoff/pending` with its reason.
+No sign-off check is open; `signoff/pending` has no row.
 
 ## Use
 
