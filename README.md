@@ -16,9 +16,9 @@ on the views of `slice_route_5`, with twelve M7 straps in every 10.8 um
 over each slice) reached GDS after four ECO rounds, and its whole sign-off
 run ends in `SIGNOFF PASS ketou_tmu` (29 checks pass): setup +10.1 ps at
 SS, hold +8.2 ps at FF, port skew 38.8 ps, IR drop VDD 1.35% and VSS 1.14%,
-DRC and LVS clean. Flat timing, the clock tree figures and the scan shift
-simulation of that layout have not been run yet; the figures of those
-checks below are from run `top_route_6` (see Status).
+DRC and LVS clean. On that layout, boundary hold in flat timing has at
+least 27.6 ps (R9: 25), and the scan shift simulation passes every chain;
+flat timing's func mode still fails on port hold (see Status).
 The figures in this file come from the runs that they name; the README's
 own text is as of the commit that last changed it.
 
@@ -104,17 +104,18 @@ Closed:
   routing overlaps the slice's ECO; its ECO rounds and finish read the final
   views.
 - Scan shift simulation through every chain of the final netlists of both
-  levels (run `top_route_6`: 9 top chains, 2,447 to 2,452 flops in chains 0
+  levels (run `top_route_7`: 9 top chains, 2,447 to 2,452 flops in chains 0
   to 7 through the four slices and 62 in chain 8, 0 mismatches) and of both
   placed levels (run `scan_shift_placed`).
 - The top to GDS and its whole sign-off run at both levels: run
   `top_route_7` on the slice of run `slice_route_5` (`SIGNOFF PASS` at
-  both), with `signoff/pending` empty. Flat timing, the scan shift
-  simulation and the clock tree figures (`make clock-tree`) of run
-  `top_route_6`'s layout: slice skew 116.4 ps and insertion 292.8 ps at SS,
-  top 153.8 ps and 433.1 ps, clock-pin slew at TT 44.0 ps and 50.1 ps
-  (earliest to latest register arrival, so wider than sign-off's skew
-  figure). Shift mode passes in flat timing.
+  both), with `signoff/pending` empty. Clock tree figures (`make
+  clock-tree`): slice skew 116.4 ps and insertion 292.8 ps at SS (run
+  `slice_route_5`), top 157.9 ps and 431.4 ps (run `top_route_7`),
+  clock-pin slew at TT 44.0 ps and 52.6 ps (earliest to latest register
+  arrival, so wider than sign-off's skew figure). Flat timing (run
+  `top_route_7`): boundary hold at least 27.6 ps at FF and 84.5 ps at SS;
+  shift mode passes.
 - The top's ECO (flow/top/eco.tcl, four rounds) frees the nets around a
   cell that the router names in DRT-1231 and, in a round's last attempt,
   every net; keeps scan chains off synchronizer stages at their ends; gives
@@ -124,20 +125,13 @@ Closed:
   sign-off or router miss of run `top_route_6`.
 
 Open:
-- Flat timing, the clock tree figures and the scan shift simulation of run
-  `top_route_7`'s final layout: not run yet (the figures here are from run
-  `top_route_6`, whose grid and boundary hold margin differ).
-- Flat timing (run `top_route_6`, final layout): boundary hold out of
-  slice 0 is 21.4 ps at FF, under the 25 ps margin
-  (`u_chroma_quad.quad[26]` to `u_return_crossbar.pixels_cb[26]`); the
-  ECO's boundary repair reads 30 ps on the slice's views, 8 ps more than
-  flat timing. The boundary repair's margin is now 40 ps
-  (`flow/top/corners.tcl`), first used by run `top_route_7`. Port hold
-  reads -9.3 ps at SS and -0.5 ps at FF flat
-  (`req_data[69]` and `req_data[77]` into the request queue), because flat
-  timing takes the SDC's reference register from the mean of all
-  registers, the slices' included (235.1 ps at FF against sign-off's
-  262.6 ps). Func SS and FF fail the script for these; shift mode passes.
+- Flat timing (run `top_route_7`, final layout): func mode fails on port
+  hold alone, -7.7 ps at SS and -1.5 ps at FF (`req_data[77]` and
+  `req_data[13]` into the request queue), because flat timing takes the
+  SDC's reference register from the mean of all registers, the slices'
+  included; sign-off reads those paths at +10.2 ps and +8.2 ps. Boundary
+  hold passes with the ECO's 40 ps margin (run `top_route_6`: 21.4 ps out
+  of slice 0 at FF). Shift mode passes.
 - `make signoff` as one command from a clean checkout has not been run end
   to end: the slice of run `slice_route_5` was rebuilt from synthesis in an
   empty folder, and the top of run `top_route_7` was built from its grid
