@@ -106,17 +106,24 @@ ci:
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Levels in order: the slice to GDS and its whole run, its routed views, the
-# top to GDS and its whole run, then the project's own checks on the results.
+# Levels in order: the slice to its routing and the views of the routed
+# slice; then, side by side, the slice's ECO, GDS, final views and whole run
+# (6 threads and 6 checks at a time) and the top's synthesis to routing on
+# the routed slice's views (8 threads); then the top's ECO rounds and GDS on
+# the final views, its whole run, and the project's own checks on the
+# results. A stage that fails stops the command.
 signoff:
 	$(MAKE) --no-print-directory route-slice views-slice-routed
-	$(MAKE) --no-print-directory final-slice views-slice
-	signoff run signoff/tmu_slice.toml -j 8
+	$(MAKE) --no-print-directory -j 2 signoff-slice route-top
 	$(MAKE) --no-print-directory final-top
 	signoff run signoff/ketou_tmu.toml -j 8
 	$(MAKE) --no-print-directory -f flow/slice.mk check-slice
 	$(MAKE) --no-print-directory -f flow/top.mk check-top
 	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing
+
+.PHONY: signoff-slice
+signoff-slice: final-slice views-slice
+	signoff run signoff/tmu_slice.toml -j 6
 
 clean:
 	rm -rf build/*
