@@ -201,8 +201,40 @@ those of run ``slice_route_5``. The scan shift simulation passes every
 chain of both levels with 0 mismatches (top: 9 chains, 2,447 to 2,452
 flops in chains 0 to 7 and 62 in chain 8, 4,920 shift cycles).
 
+Flat timing again, with each mode and corner also timed against the
+reference registers that sign-off chose (``make flat-timing`` at the commit
+that adds this paragraph; the register of each clock is read from the
+sign-off run's effective SDC of that mode and corner):
+
+=============  ======================================  =======  ======  ======
+Mode, corner   Reference of ``clk``                    Setup    Hold    Result
+=============  ======================================  =======  ======  ======
+func SS, flat  ``u_slice2/u_tags.key[304]``            +12.2    -7.7    FAIL
+func SS, s/o   ``u_lookup_stage.lk_key[88]``           +10.1    +10.2   PASS
+func FF, flat  ``u_request_queue.g_entry[4]...[53]``   +191.7   -1.5    FAIL
+func FF, s/o   ``u_fill_engine.to_start[3]``           +197.1   +8.2    PASS
+shift SS, s/o  ``u_lookup_stage.lk_key[88]``           +213.5   +30.0   PASS
+shift FF, s/o  ``u_fill_engine.to_start[3]``           +585.0   +10.1   PASS
+=============  ======================================  =======  ======  ======
+
+(flat: the register nearest the mean over the flat netlist; s/o: the one
+that sign-off chose over the top's own registers. ``pclk``'s reference is
+``u_apb_bridge_pclk.request_addr[0]`` in every session.) Against sign-off's
+registers, flat timing gives sign-off's own worst setup and hold in func
+mode at both corners, so the port hold miss comes from the reference
+register alone. The boundary hold figures are unchanged but for slice 3
+(94.5 ps at SS, 44.3 ps at FF): the reference moves only paths that start
+or end at a port, so its worst path through slice 3's pins is one of
+those (chain 0 leaves the top through slice 3 at ``scan_out[0]``).
+The check still fails, since the flat-reference sessions stay in it. The
+new sessions were seen to fail on two bad inputs, made in a scratch folder
+and not kept: an effective SDC in which one ``clk`` budget names another
+register (``FLAT FAIL ... names no single reference pin for clk``), and a
+sign-off folder without its timing results (``FLAT FAIL missing
+.../timing/func/FF/effective.sdc``).
+
 6 Still to run
 ==============
 
-Port hold in flat timing (the reference register) stays a listed miss. A
-rebuild from a clean checkout has not been run.
+Port hold in flat timing against the flat netlist's reference register
+stays a listed miss. A rebuild from a clean checkout has not been run.

@@ -13,18 +13,25 @@ mkdir -p "$out"
 
 command -v sta > /dev/null || { echo "FLAT FAIL sta is not on PATH"; exit 1; }
 
+# Each mode and corner runs twice: with the port budgets' reference register
+# chosen over the flat netlist, and with the one that the top's sign-off run
+# chose (see scripts/flat_timing.tcl). Both must pass.
 failed=0
 for mode in func shift; do
   for corner in SS FF; do
-    log="$out/$mode.$corner.log"
-    FLAT_TOP_DIR=$top_dir FLAT_SLICE_DIR=$slice_dir FLAT_CORNER=$corner FLAT_MODE=$mode \
-      FLAT_REPORT="$out/$mode.$corner.paths.rpt" \
-      timeout 1800 sta -no_init -exit scripts/flat_timing.tcl > "$log" 2>&1
-    status=$?
-    grep '^FLAT' "$log"
-    if [ $status -ne 0 ] || ! grep -q "^FLAT PASS $mode $corner" "$log"; then
-      failed=1
-    fi
+    for reference in flat signoff; do
+      name="$mode.$corner"
+      [ $reference = signoff ] && name="$name.signoff_reference"
+      log="$out/$name.log"
+      FLAT_TOP_DIR=$top_dir FLAT_SLICE_DIR=$slice_dir FLAT_CORNER=$corner FLAT_MODE=$mode \
+        FLAT_REFERENCE=$reference FLAT_REPORT="$out/$name.paths.rpt" \
+        timeout 1800 sta -no_init -exit scripts/flat_timing.tcl > "$log" 2>&1
+      status=$?
+      grep '^FLAT' "$log"
+      if [ $status -ne 0 ] || ! grep -q "^FLAT PASS $mode $corner" "$log"; then
+        failed=1
+      fi
+    done
   done
 done
 

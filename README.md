@@ -127,11 +127,16 @@ Closed:
 Open:
 - Flat timing (run `top_route_7`, final layout): func mode fails on port
   hold alone, -7.7 ps at SS and -1.5 ps at FF (`req_data[77]` and
-  `req_data[13]` into the request queue), because flat timing takes the
-  SDC's reference register from the mean of all registers, the slices'
-  included; sign-off reads those paths at +10.2 ps and +8.2 ps. Boundary
-  hold passes with the ECO's 40 ps margin (run `top_route_6`: 21.4 ps out
-  of slice 0 at FF). Shift mode passes.
+  `req_data[13]` into the request queue), when the SDC's reference register
+  is chosen over the flat netlist: there it is a slice's register at SS
+  (`u_slice2/u_tags.key[304]`). The check now also times each mode and
+  corner against the register that sign-off chose over the top's own
+  registers, read from the sign-off run's effective SDC: func mode then
+  passes with sign-off's own figures (setup +10.1 ps and hold +10.2 ps at
+  SS, +197.1 and +8.2 ps at FF), so the miss comes from the reference
+  alone. The flat-reference sessions stay in the check, which therefore
+  still fails. Boundary hold passes with the ECO's 40 ps margin (run
+  `top_route_6`: 21.4 ps out of slice 0 at FF). Shift mode passes.
 - `make signoff` as one command from a clean checkout has not been run end
   to end: the slice of run `slice_route_5` was rebuilt from synthesis in an
   empty folder, and the top of run `top_route_7` was built from its grid
