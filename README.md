@@ -169,12 +169,13 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | `make views-slice-routed` | the same views of the routed slice before its ECO, which the top is synthesized, placed, clocked and routed with |
 | `make clock-tree` | skew, insertion delay and clock-pin slew of both routed levels at SS, TT and FF |
 | `make scan-shift` | shift simulation through every chain of both final netlists |
-| `make flat-timing` | flat timing of the top with all four slices, both modes, SS and FF, from the whole sign-off runs |
+| `make flat-timing` | flat timing of the top with all four slices, both modes, SS and FF, from the whole sign-off runs, with the port budgets' reference register chosen over the flat netlist and with the one that the top's sign-off chose |
 | `make picture-top` | the placed top's picture |
 | `make -f flow/slice.mk check-slice` | floorplan and scan targets of the placed slice |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files by `make check`.
+committed files: CI's by `make check`, the layouts, views, sign-off runs
+and the project's checks on them by `make signoff`.
 
 ## Layout of the repository
 
