@@ -237,4 +237,5 @@ sign-off folder without its timing results (``FLAT FAIL missing
 ==============
 
 Port hold in flat timing against the flat netlist's reference register
-stays a listed miss. A rebuild from a clean checkout has not been run.
+stays a listed miss. The rebuild from a clean checkout is run
+``clean_rebuild_1``, whose ECO rounds no longer read the stale names.

@@ -8,17 +8,24 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-Both levels pass their whole sign-off runs. The slice: run
-`slice_route_5` (commit `0848302`), built from synthesis in an empty folder,
-ends in `SIGNOFF PASS tmu_slice`, with setup +14.3 ps at SS, hold +9.2 ps
-at FF and VDD drop 0.393%. The top: run `top_route_7` (commit `2227f3f`,
-on the views of `slice_route_5`, with twelve M7 straps in every 10.8 um
-over each slice) reached GDS after four ECO rounds, and its whole sign-off
-run ends in `SIGNOFF PASS ketou_tmu` (29 checks pass): setup +10.1 ps at
-SS, hold +8.2 ps at FF, port skew 38.8 ps, IR drop VDD 1.35% and VSS 1.14%,
-DRC and LVS clean. On that layout, boundary hold in flat timing has at
-least 27.6 ps (R9: 25), and the scan shift simulation passes every chain;
-flat timing's func mode still fails on port hold (see Status).
+Both levels pass their whole sign-off runs, and one command rebuilds them
+from a clean checkout. The slice: run `slice_route_5` (commit `0848302`),
+built from synthesis in an empty folder, ends in `SIGNOFF PASS tmu_slice`,
+with setup +14.3 ps at SS, hold +9.2 ps at FF and VDD drop 0.393%. The
+top: run `top_route_7` (commit `2227f3f`, on the views of `slice_route_5`,
+with twelve M7 straps in every 10.8 um over each slice) reached GDS after
+four ECO rounds and ended in `SIGNOFF PASS ketou_tmu`. Then `make signoff`
+in a fresh clone (run `clean_rebuild_1`, commit `3a77dca`) rebuilt the
+slice byte for byte as in `slice_route_5` and the top up to routing byte
+for byte as in `top_route_7`; its top's ECO rounds differ, since those of
+`top_route_7` had read a stale list, and its whole sign-off run ends in
+`SIGNOFF PASS ketou_tmu` (29 checks pass): setup +8.9 ps at SS, hold
++7.2 ps at FF, port skew 39.0 ps, IR drop VDD 1.35% and VSS 1.13%, DRC
+and LVS clean. That run's top is the one of record below. On its layout
+the scan shift simulation passes every chain and boundary hold in flat
+timing keeps at least 29.9 ps (R9: 25); flat timing's func mode still fails
+on port hold against a reference register chosen over the flat netlist
+(see Status).
 The figures in this file come from the runs that they name; the README's
 own text is as of the commit that last changed it.
 
@@ -27,9 +34,9 @@ own text is as of the commit that last changed it.
 The routed slice of run `slice_route_5`: the eight SRAMs along the north edge
 and the decoder and read path below them.
 
-![Final top](doc/images/ketou_tmu_final_top_route_7.png)
+![Final top](doc/images/ketou_tmu_final_clean_rebuild_1.png)
 
-The final top of run `top_route_7`: the four slices as their abstracts, two
+The final top of run `clean_rebuild_1`: the four slices as their abstracts, two
 mirrored pairs around the spine, with the header SRAMs at the spine's west
 end and the sensor in its keep-out.
 
@@ -42,17 +49,17 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +10.1 ps | `slice_route_5`, `top_route_7` |
-| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +8.2 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +8.9 ps | `slice_route_5`, `clean_rebuild_1` |
+| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +7.2 ps at FF | same |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Cells per slice, as placed | about 24,000 | 25,088 routed (19,642 placed) | `slice_route_5` |
-| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,855 in the final layout (over, see `top_place_1`) | `top_route_7` |
+| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,869 in the final layout (over, see `top_place_1`) | `clean_rebuild_1` |
 | Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
-| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_7` |
+| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `clean_rebuild_1` |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_6` (placed) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.35%, VSS 1.14% | `slice_route_5`, `top_route_7` |
-| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 42.3 ps | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.35%, VSS 1.13% | `slice_route_5`, `clean_rebuild_1` |
+| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 42.6 ps | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
@@ -104,18 +111,25 @@ Closed:
   routing overlaps the slice's ECO; its ECO rounds and finish read the final
   views.
 - Scan shift simulation through every chain of the final netlists of both
-  levels (run `top_route_7`: 9 top chains, 2,447 to 2,452 flops in chains 0
+  levels (runs `top_route_7` and `clean_rebuild_1`: 9 top chains, 2,447 to 2,452 flops in chains 0
   to 7 through the four slices and 62 in chain 8, 0 mismatches) and of both
   placed levels (run `scan_shift_placed`).
 - The top to GDS and its whole sign-off run at both levels: run
   `top_route_7` on the slice of run `slice_route_5` (`SIGNOFF PASS` at
-  both), with `signoff/pending` empty. Clock tree figures (`make
-  clock-tree`): slice skew 116.4 ps and insertion 292.8 ps at SS (run
-  `slice_route_5`), top 157.9 ps and 431.4 ps (run `top_route_7`),
-  clock-pin slew at TT 44.0 ps and 52.6 ps (earliest to latest register
-  arrival, so wider than sign-off's skew figure). Flat timing (run
-  `top_route_7`): boundary hold at least 27.6 ps at FF and 84.5 ps at SS;
-  shift mode passes.
+  both), with `signoff/pending` empty.
+- `make signoff` from a clean checkout (run `clean_rebuild_1`): in a fresh
+  clone it rebuilt the slice (byte for byte as in `slice_route_5`) and the
+  top to GDS, ran both whole sign-off runs (`SIGNOFF PASS` at both) and the
+  project's checks. It was stopped once, in the slice's ECO round 2, and
+  went on in the same folder after a fast-forward that changed no input of
+  a built stage; its record says what ran when. Its flat timing failed, as
+  listed below, so the command ended with an error at that last step.
+  Clock tree figures (`make clock-tree`): slice skew 116.4 ps and insertion
+  292.8 ps at SS (run `slice_route_5`), top 157.8 ps and 431.3 ps (run
+  `clean_rebuild_1`), clock-pin slew at TT 44.0 ps and 52.5 ps (earliest to
+  latest register arrival, so wider than sign-off's skew figure). Flat
+  timing (run `clean_rebuild_1`): boundary hold at least 29.9 ps at FF and
+  84.3 ps at SS; shift mode passes.
 - The top's ECO (flow/top/eco.tcl, four rounds) frees the nets around a
   cell that the router names in DRT-1231 and, in a round's last attempt,
   every net; keeps scan chains off synchronizer stages at their ends; gives
@@ -125,29 +139,23 @@ Closed:
   sign-off or router miss of run `top_route_6`.
 
 Open:
-- Flat timing (run `top_route_7`, final layout): func mode fails on port
-  hold alone, -7.7 ps at SS and -1.5 ps at FF (`req_data[77]` and
+- Flat timing (run `clean_rebuild_1`, final layout): func mode fails on
+  port hold alone, -8.4 ps at SS and -1.3 ps at FF (`req_data[63]` and
   `req_data[13]` into the request queue), when the SDC's reference register
-  is chosen over the flat netlist: there it is a slice's register at SS
-  (`u_slice2/u_tags.key[304]`). The check now also times each mode and
-  corner against the register that sign-off chose over the top's own
-  registers, read from the sign-off run's effective SDC: func mode then
-  passes with sign-off's own figures (setup +10.1 ps and hold +10.2 ps at
-  SS, +197.1 and +8.2 ps at FF), so the miss comes from the reference
-  alone. The flat-reference sessions stay in the check, which therefore
-  still fails. Boundary hold passes with the ECO's 40 ps margin (run
-  `top_route_6`: 21.4 ps out of slice 0 at FF). Shift mode passes.
-- `make signoff` as one command from a clean checkout has not been run end
-  to end: the slice of run `slice_route_5` was rebuilt from synthesis in an
-  empty folder, and the top of run `top_route_7` was built from its grid
-  stage on the synthesis, floorplan and scan databases of run
-  `top_route_6`, its ECO rounds reading three stale DRT-1231 names that a
-  clean build would not have (see its record).
+  is chosen over the flat netlist, where it is a slice's register. The
+  check also times each mode and corner against the register that sign-off
+  chose over the top's own registers, read from the sign-off run's
+  effective SDC: func mode then passes with sign-off's own figures (setup
+  +8.9 ps and hold +8.8 ps at SS, +199.2 and +7.2 ps at FF), so the miss
+  comes from the reference alone (the same held in run `top_route_7`). The
+  flat-reference sessions stay in the check, which therefore still fails.
+  Boundary hold passes with the ECO's 40 ps margin (run `top_route_6`:
+  21.4 ps out of slice 0 at FF). Shift mode passes.
 - Cell counts against the estimates of the Ketou-TMU requirements (item 3,
   Throughput; estimates, not limits):
   slice 19,642 placed against about 24,000 (run `slice_route_5`), the top's
-  own 24,513 placed against about 17,000 (runs `top_route_6` and
-  `top_route_7`, the same placement).
+  own 24,513 placed against about 17,000 (runs `top_route_6`,
+  `top_route_7` and `clean_rebuild_1`, the same placement).
 - Three surviving mutants, which record `mutants_1` lists as changing no
   output under any legal input (sign-off's mutants check passes at 93.3%).
 
@@ -162,7 +170,7 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: model tests, four-state check, both benches, both placements with their checks, early sign-off |
-| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each and the project's own checks (hours) |
+| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each and the project's own checks (about six and a half hours on 15 cores, run `clean_rebuild_1`) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
 | `make views-slice` | the final slice's LEF and Liberty (SS, TT, FF, one session each), which the top's ECO, finish and sign-off read |
