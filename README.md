@@ -9,15 +9,16 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 the analog team's thermal sensor as a black box.
 
 Both levels pass their whole sign-off runs, and one command rebuilds them
-from a clean checkout. The slice: run `slice_route_5` (commit `0848302`),
+from a clean checkout (it then ends with an error at its last step, flat
+timing; see Status). The slice: run `slice_route_5` (commit `0848302`),
 built from synthesis in an empty folder, ends in `SIGNOFF PASS tmu_slice`,
 with setup +14.3 ps at SS, hold +9.2 ps at FF and VDD drop 0.393%. The
 top: run `top_route_7` (commit `2227f3f`, on the views of `slice_route_5`,
 with twelve M7 straps in every 10.8 um over each slice) reached GDS after
 four ECO rounds and ended in `SIGNOFF PASS ketou_tmu`. Then `make signoff`
 in a fresh clone (run `clean_rebuild_1`, commit `3a77dca`) rebuilt the
-slice byte for byte as in `slice_route_5` and the top up to routing byte
-for byte as in `top_route_7`; its top's ECO rounds differ, since those of
+slice's databases byte for byte as in `slice_route_5` and the top's up to
+routing byte for byte as in `top_route_7`; its top's ECO rounds differ, since those of
 `top_route_7` had read a stale list, and its whole sign-off run ends in
 `SIGNOFF PASS ketou_tmu` (29 checks pass): setup +8.9 ps at SS, hold
 +7.2 ps at FF, port skew 39.0 ps, IR drop VDD 1.35% and VSS 1.13%, DRC
@@ -118,7 +119,8 @@ Closed:
   `top_route_7` on the slice of run `slice_route_5` (`SIGNOFF PASS` at
   both), with `signoff/pending` empty.
 - `make signoff` from a clean checkout (run `clean_rebuild_1`): in a fresh
-  clone it rebuilt the slice (byte for byte as in `slice_route_5`) and the
+  clone it rebuilt the slice (its databases byte for byte as in
+  `slice_route_5`) and the
   top to GDS, ran both whole sign-off runs (`SIGNOFF PASS` at both) and the
   project's checks. It was stopped once, in the slice's ECO round 2, and
   went on in the same folder after a fast-forward that changed no input of
