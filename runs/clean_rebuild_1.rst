@@ -14,8 +14,9 @@ same folder, going on from the stages already built. The fast-forward
 changed no input of a built stage: it changed the ``signoff`` target of
 the Makefile (the slice's ECO, GDS, views and whole run now go side by side
 with the top's synthesis to routing), the top's routing recipe (a new
-routing removes the ECO rounds' list of DRT-1231 cells), records, the
-README and ``signoff/pending``. The stopped round ran again from its
+routing removes the ECO rounds' list of DRT-1231 cells), records in
+``runs/`` (``runs/signoff.csv`` among them), the README and
+``signoff/pending``. The stopped round ran again from its
 start; its list of DRT-1231 cells held the one name that its first
 attempt had written, so the new run's first attempt was the old run's
 second.
@@ -49,11 +50,12 @@ Round 1 started from the same figures as in run ``top_route_7`` (a chain
 ending on a synchronizer stage, the tie net ``_22127_``, 29 slew misses, 10
 clock pins, setup -12.8 ps, hold +1.3 ps, no boundary endpoint under 40
 ps) and made the same repairs, with 730 hold buffers; it freed 7,527 cells
-and 10,109 nets, where run ``top_route_7``'s first attempt freed more
-around the three old names. Its first attempt stopped on DRT-1231 at
+and 10,109 nets. Its first attempt stopped on DRT-1231 at
 ``u_apb_bridge_clk.core_error`` after 2,082 s; the second, with that
 cell's neighbourhood freed too (8,354 cells, 10,759 nets), passed in
-2,630 s with 0 routing violations.
+2,630 s with 0 routing violations (run ``top_route_7``'s passing attempt,
+which also freed the cells around the three old names, freed 9,349 cells
+and 11,698 nets).
 
 Round 2 started from setup +11.0 ps and hold +5.9 ps (run ``top_route_7``:
 +10.1 and +5.6 ps), with nothing else to repair, and added 73 hold buffers
@@ -63,7 +65,8 @@ after 2,015 s, the cell of run ``top_route_7``'s round 2; the second
 (4,202 cells, 5,431 nets) passed in 2,232 s with 0 routing violations.
 
 Round 3 started from setup +5.6 ps, hold +5.9 ps and one boundary endpoint
-under 40 ps, repaired three setup endpoints, added 27 hold buffers under
+under 40 ps, worked on three setup endpoints (one cell sized up, one
+given a faster Vt), added 27 hold buffers under
 its 15 ps setup margin and cleared the boundary endpoint, and rerouted
 4,518 nets (3,537 cells) with 0 routing violations and no DRT-1231, in
 2,130 s. Round 4 started from setup -47.7 ps and hold +5.5 ps: as in run
