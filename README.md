@@ -158,6 +158,11 @@ Open:
   slice 19,642 placed against about 24,000 (run `slice_route_5`), the top's
   own 24,513 placed against about 17,000 (runs `top_route_6`,
   `top_route_7` and `clean_rebuild_1`, the same placement).
+- The top's hold repair can put a delay cell in front of several loads: in
+  run `clean_rebuild_1` round 3 left an HB4xp67 on `req_data[51]` driving
+  four request-queue entries (285 ps slew), setup -47.7 ps at SS; round 4's
+  slew repair resized it, so the final layout passes, but a round with no
+  round after it would keep such a cell (see its record).
 - Three surviving mutants, which record `mutants_1` lists as changing no
   output under any legal input (sign-off's mutants check passes at 93.3%).
 
