@@ -80,3 +80,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Outline around four slices at 56%, the spine and a 5 um channel, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 52800

@@ -28,3 +28,8 @@ corner = "SS"
 [power.macro_mw]
 fakeram7_256x32 = 2.0
 fakeregfile_64x64 = 1.5
+
+# Outline at the starting utilization of 56%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 9760
