@@ -83,7 +83,7 @@ R9    A slice output registered a few           medium    Slice views are writte
                                                           hold with at least 25 ps of margin.
 
 R10   The sensor's Liberty declares no          medium    The locked top limits count the sensor    |run-top-signoff|,
-      current, so ``VDD_SENSE`` shows no drop             as 0.378 mW (0.6 mA at 0.63 V), and its   ``VDD_SENSE`` drop nonzero
+      current, so ``VDD_SENSE`` shows no drop             as 0.378 mW (0.6 mA at 0.63 V), and its   ``VDD_SENSE`` drop 0.237%
       and its IR check passes unloaded.                   Liberty carries no power figure.
 
 R11   A slice synthesized at 24,000 cells       medium    ``DECODE_WIDTH`` is set after the first   |run-slice-place|,
@@ -93,7 +93,7 @@ R11   A slice synthesized at 24,000 cells       medium    ``DECODE_WIDTH`` is se
       124,000 to 132,000 in the unit.
 
 R12   The top's IR run sees the four hardened   high      The top's IR run takes each slice's own   |run-top-signoff|, slices
-      slices as macros. Unless each counts                SS power, which sign-off uses for a       loaded at 52.6 mW each
+      slices as macros. Unless each counts                SS power, which sign-off uses for a       loaded at 52.57 mW each
       with its routed run's power, the top                hardened block once the slice's routed
       grid passes with the slices unloaded,               run exists.
       although their SRAMs alone draw 56 mW.
@@ -135,5 +135,5 @@ R15   The toggle and the reset status of one    high      Each side synchronizes
 .. |run-slice-synth|      replace:: run slice_place_1 (synthesis)
 .. |run-slice-place|      replace:: run slice_place_1
 .. |run-top-place|        replace:: run top_place_2
-.. |run-flat-timing|      replace:: flat timing of run top_route_2 (22.0 ps at FF into u_slice2, a miss)
-.. |run-top-signoff|      replace:: the top's sign-off ir item, run top_route_2 (fails)
+.. |run-flat-timing|      replace:: flat timing of run clean_rebuild_1 (boundary hold at least 29.9 ps at FF)
+.. |run-top-signoff|      replace:: the top's sign-off ir item, run clean_rebuild_1 (passes, VDD 1.35%)
