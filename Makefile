@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check signoff model-test four-state scan-shift flat-timing clock-tree bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test four-state scan-shift flat-timing decode-rate clock-tree bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -43,6 +43,10 @@ clock-tree:
 
 flat-timing:
 	bash scripts/flat_timing.sh
+
+# Decoder cycles per tile at three decode widths (16 as built, 8 and 4)
+decode-rate:
+	bash scripts/decode_rate.sh
 
 bench-top:
 	signoff run signoff/ketou_tmu.toml -j 4 --only lock,design,bench,coverage,mutants,goals --out build/signoff/ketou_tmu.function
@@ -93,7 +97,7 @@ picture-top: place-top
 
 # Three lanes run side by side: function checks of each level, and the flow.
 CHECK_LANES := model-test,four-state,bench-top \
-               bench-slice \
+               bench-slice,decode-rate \
                place-slice,check-slice,early-slice,views-slice-placed,place-top-check,early-top,scan-shift-placed
 
 check:
