@@ -32,21 +32,96 @@ is ``s[1]``. A footprint spans at most two adjacent tile columns and two adjacen
 tile rows, so it needs at most one tile from each slice. A slice does
 not know its index, and one abstract serves all four copies.
 
-The size is given in the next table, planned against placed (runs
-slice_place_1 and top_place_2, before the clock tree and hold repair).
+The size is given in the next table. The first estimate came from the
+Ketou-TMU requirements, section 3. The plan is now the count after detailed
+placement, before the clock tree and hold repair, of run clean_rebuild_1,
+whose slice is the same, byte for byte, as that of run slice_route_5.
+Synthesis is the flow's flat synthesis of the same run, and growth is the
+change from synthesis to placement. Macros are not counted as cells.
 
-=========================  ========  ========  =====================================
-Item                       Planned   Placed    Basis of the plan
-=========================  ========  ========  =====================================
-cells per slice            24,000    19,720    the Ketou-TMU requirements, section 3
-top's own cells            17,000    24,846    the Ketou-TMU requirements, section 3
-unit                       113,000   103,726   four slices and the top
-SRAMs                      34        34        8 per slice and 2 in the top
-=========================  ========  ========  =====================================
+=========================  ========  =========  ========  ========
+Item                       First     Synthesis  Placed    Growth
+                           estimate             (plan)
+=========================  ========  =========  ========  ========
+cells per slice            24,000    19,973     19,642    -1.7%
+top's own cells            17,000    24,106     24,513    +1.7%
+unit                       113,000   103,998    103,081   -0.9%
+SRAMs                      34        34         34        .
+=========================  ========  =========  ========  ========
 
-The slice is below its plan with ``DECODE_WIDTH`` at the top of its range, and
-the top is above it, mostly in the three bilinear filters (about 8,600 cells at
-synthesis). No logic is added or removed to meet either figure.
+Placement changes the count little. In the slice, repair removes more buffers
+than it adds (1,655 at synthesis, 1,325 placed), and the top gains 407 cells
+in port buffering and repair. Hold buffers come with the clock tree instead,
+which takes the slice to 23,807 cells and the top to 27,348 in the same run.
+
+The cells of each unit are given in the next two tables. They come from the
+Ketou-TMU Unit Cell Counts, a synthesis of the RTL of run clean_rebuild_1 with
+the flow's own scripts and settings in which every module that a level
+instantiates keeps its boundary. Its flat runs give the flat counts of run
+clean_rebuild_1 exactly. Because no logic is optimized across a unit boundary
+and each unit is mapped alone, the sum of the units lies 4.0% above the flat
+count at the top and 1.5% below it in the slice.
+
+=======================  =================================  ======  ==========
+Unit                     Instance                           Cells   Flip-flops
+=======================  =================================  ======  ==========
+``tmu_bilinear_filter``  ``u_filter_y``, ``u_filter_cb``,   8,907   516
+                         ``u_filter_cr``, 2,969 each
+``tmu_fill_engine``      ``u_fill_engine``, with the two    4,145   795
+                         header SRAMs
+``tmu_lookup_stage``     ``u_lookup_stage``                 3,436   411
+``tmu_request_queue``    ``u_request_queue``                3,377   1,680
+``tmu_return_crossbar``  ``u_return_crossbar``              2,531   422
+``tmu_output_fifo``      ``u_output_fifo``                  1,231   571
+``tmu_register_bank``    ``u_register_bank``                678     119
+other units              APB bridges, issue control,        772     158
+                         sensor interface, reset
+                         synchronizers, top-level logic
+sum of units                                                25,077  4,672
+flat synthesis                                              24,106  4,669
+=======================  =================================  ======  ==========
+
+The slice's units are listed below.
+
+=======================  =================================  ======  ==========
+Unit                     Instance                           Cells   Flip-flops
+=======================  =================================  ======  ==========
+``tmu_tile_decoder``     ``u_decoder``                      15,148  2,868
+``tmu_tag_store``        ``u_tags``                         1,780   651
+``tmu_quad_select``      ``u_chroma_quad``                  1,701   91
+``tmu_quad_select``      ``u_luma_quad``                    798     63
+``tmu_luma_banks``       ``u_luma``, with four SRAMs        72      0
+``tmu_chroma_banks``     ``u_chroma``, with four SRAMs      1       0
+slice-level logic        lookup and sequence registers      166     77
+sum of units                                                19,666  3,750
+flat synthesis                                              19,973  3,750
+=======================  =================================  ======  ==========
+
+The slice stays below its first estimate with ``DECODE_WIDTH`` at 16, the top
+of its range. The tile decoder holds 77% of its cells. It keeps the eight-line
+payload buffer and the two-line decode window in 2,560 flip-flops, and at this
+width it selects a 136-bit field at any of 256 bit positions of the 512-bit
+window each cycle. The plan also expected hold buffers at the SRAM inputs and
+on scan paths to be added in placement (Ketou-TMU Design Review, finding R11),
+but the flow repairs hold with the clock tree.
+
+The top places 44% above its first estimate, and the excess lies in arithmetic
+and storage built from plain cells. The three bilinear filters take about a
+third of the top. Each filter forms its plane's four 8 by 17 bit pixel products
+and adds them in carry-save trees of XOR and majority logic, because the flow's
+stock adder mapping left them far short of 943 ps at SS. The request queue
+keeps its sixteen 96-bit requests in 1,536 flip-flops for replay. The lookup
+stage forms the luma and chroma footprints of both axes in 22-bit arithmetic,
+and two 8 by 8 bit row products for the tile keys, in one stage. The fill
+engine registers the 256-bit line that it broadcasts to the slices and counts a
+35-bit line address for each slice. The return crossbar delays the filter
+parameters by four stages, forms the eight pixel weights from two 8 by 8 bit
+products and picks each of the twelve pixels from one of four slices. The
+output FIFO holds sixteen 32-bit samples in 512 flip-flops.
+
+No logic is added or removed to meet either figure. The filter's one-product
+interpolation (run top_place_1 estimated about 3,000 cells saved) is area
+recovery left for after release.
 
 2 Function
 ==========
@@ -368,9 +443,11 @@ the decoder and read path. The south edge carries 500 pins on 118 um, which is
 0.24 um a pin, or five M5 tracks.
 
 The spine's height is set by the 42 um header SRAMs and not by its logic or its
-pins. The top's own 17,000 cells take about 2,465 um2, which is 23% of the
-spine's rows once the header SRAMs and the sensor's keep-out are taken out. The
-300 L2 pins at the spine's west end take 0.167 um each on the 50 um edge, or
+pins. The top's own logic was planned at 17,000 cells, about 2,465 um2 or 23%
+of the spine's rows once the header SRAMs and the sensor's keep-out are taken
+out. It places at 24,513 cells and 3,884 um2, 43.1% of the spine's rows (run
+clean_rebuild_1), so the SRAMs still set the spine's height. The 300 L2 pins
+at the spine's west end take 0.167 um each on the 50 um edge, or
 0.33 um on each of M4 and M6. From west to east the spine holds the L2
 interface and fill engine, the header SRAMs, the payload bus drivers, the sensor
 with the return crossbar and filter around it, and then issue control, the
