@@ -209,7 +209,12 @@ proc read_seq_without_icg_when {file copy} {
   puts -nonewline $channel $text
   close $channel
   read_liberty $copy
+  file delete $copy
 }
+
+# The copies are kit files, so they stay outside the repository.
+set liberty_copies [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] flat_timing_[pid]]
+file mkdir $liberty_copies
 
 foreach vt {L R SL} name {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -218,8 +223,9 @@ foreach vt {L R SL} name {LVT RVT SLVT} {
     }
   }
   set seq [glob $kit/asap7sc7p5t_SEQ_${name}_${corner}_nldm_*.lib]
-  read_seq_without_icg_when $seq [file rootname [file rootname $::env(FLAT_REPORT)]].[file tail $seq]
+  read_seq_without_icg_when $seq $liberty_copies/[file tail $seq]
 }
+file delete $liberty_copies
 read_liberty $kit/fakeram7_256x32.lib
 read_liberty $kit/fakeregfile_64x64.lib
 read_liberty $root/views/thermal_sensor_[string tolower $corner].lib

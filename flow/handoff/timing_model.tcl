@@ -29,12 +29,14 @@ proc read_seq_without_icg_when {file} {
   close $channel
   set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
   if {$count == 0} { error "timing_model: no ICG clock-arc condition in $file" }
-  set copy $work/[file tail $file]
+  # A copy of a kit file stays outside the repository.
+  set copy [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] handoff_[pid]_[file tail $file]]
   set channel [open $copy w]
   puts -nonewline $channel $text
   close $channel
   puts "timing_model: [file tail $file] read without $count ICG conditions"
   read_liberty $copy
+  file delete $copy
 }
 
 source $kit_dir/liberty_suppressions.tcl
