@@ -125,8 +125,16 @@ $(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb flow/common/kit.tcl
 $(SLICE_BUILD)/5_eco1.odb: $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/5_route.spef flow/slice/eco.tcl constraints/tmu_slice.func.sdc
 	$(call SLICE_ECO,$(SLICE_BUILD)/5_route.odb,$(SLICE_BUILD)/5_route.spef,$@)
 
-$(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/5_eco1.odb $(SLICE_BUILD)/5_eco1.spef flow/slice/eco.tcl constraints/tmu_slice.func.sdc
+$(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/5_eco1.odb $(SLICE_BUILD)/5_eco1.spef $(SLICE_BUILD)/5_eco1.checked \
+                          flow/slice/eco.tcl constraints/tmu_slice.func.sdc
 	$(call SLICE_ECO,$(SLICE_BUILD)/5_eco1.odb,$(SLICE_BUILD)/5_eco1.spef,$@)
+
+# Each round's result is checked on its extraction: no slew, capacitance or
+# fanout violation and no setup miss on a cell that the round changed.
+$(SLICE_BUILD)/%.checked: $(SLICE_BUILD)/%.spef flow/slice/eco_check.tcl flow/common/eco_check.tcl
+	env CHECK_DB=$(abspath $(SLICE_BUILD)/$*.odb) CHECK_SPEF=$(abspath $<) CHECK_CHANGED=$(abspath $(SLICE_BUILD)/$*.changed) \
+	  $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/$*_check.log flow/slice/eco_check.tcl
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
@@ -134,7 +142,7 @@ $(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/5_eco1.odb $(SLICE_BUILD)/5_eco1.spef f
 
 final-slice: $(SLICE_BUILD)/final.gds
 
-$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds &: $(SLICE_BUILD)/5_eco.odb flow/slice/finish.tcl
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef &: $(SLICE_BUILD)/5_eco.odb $(SLICE_BUILD)/5_eco.checked flow/slice/finish.tcl
 	$(SLICE_TIME) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/6_finish.log flow/slice/finish.tcl
 
 SLICE_KIT_LEF      := $(FLOW_HOME)/platforms/asap7/lef

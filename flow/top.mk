@@ -105,7 +105,8 @@ check-top: $(TOP_BUILD)/placed.odb
 TOP_LATE_COMMON := $(TOP_DIR)/flow/top/corners.tcl $(TOP_DIR)/constraints/ketou_tmu.func.sdc \
                    $(wildcard $(TOP_DIR)/flow/common/*.tcl)
 TOP_LATE := $(TOP_LATE_COMMON) \
-            $(wildcard $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_FF.lib)
+            $(wildcard $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_FF.lib \
+                       $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS.arrival $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_FF.arrival)
 TOP_LATE_FINAL := $(TOP_LATE_COMMON) \
             $(wildcard $(TOP_SLICE_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_VIEWS)/tmu_slice_FF.lib)
 
@@ -119,22 +120,23 @@ cts-top: $(TOP_BUILD)/cts.odb
 # The cells that the ECO rounds' router named in DRT-1231 belong to one
 # routing, so a new routing starts without them (run top_route_7's rounds
 # read the three names of run top_route_6).
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/flow/top/route.tcl $(TOP_LATE)
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/flow/top/route.tcl $(TOP_DIR)/flow/top/repairs.tcl $(TOP_LATE)
 	rm -f $(TOP_BUILD)/eco.no_access
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/top/route.tcl
 
 route-top: $(TOP_BUILD)/routed.odb
 
-# Four ECO rounds on the routed top, each on the extraction of the database
+# Two ECO rounds on the routed top, each on the extraction of the database
 # before it (routed.spef comes from the routing session, after its write).
-# A round with nothing to repair writes its input unchanged. The hold repair
-# of the last two rounds keeps 15 ps of setup slack (see flow/top/eco.tcl).
+# A round with nothing to repair writes its input unchanged. Each round's
+# result is extracted and checked (flow/common/eco_check.tcl) before the next
+# round or the finish reads it.
 .PHONY: eco-top
 # A round that stops on DRT-1231 exits with 3 after naming the cell, and runs
 # again with the nets of the cells around it freed; its third and last
 # attempt frees every signal net.
 TOP_ECO = cd $(TOP_DIR) && for attempt in 1 2 3; do \
-            ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) $(4) \
+            ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) \
             ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) TOP_BUILD=$(TOP_BUILD) \
             SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) $(TOP_TIME) \
             openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(3)).log flow/top/eco.tcl; \
@@ -149,33 +151,40 @@ $(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb
 TOP_EXTRACT = cd $(TOP_DIR) && echo 'source flow/common/kit.tcl; read_db $(1); kit_extract $(2)' \
                 | openroad -no_init -no_splash -exit -threads $(TOP_THREADS) > $(basename $(2))_extract.log 2>&1
 
+TOP_ECO_CHECK = cd $(TOP_DIR) && CHECK_DB=$(1) CHECK_SPEF=$(basename $(1)).spef CHECK_CHANGED=$(basename $(1)).changed \
+                  TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) \
+                  openroad -no_init -threads $(TOP_THREADS) -exit -log $(basename $(1))_check.log flow/top/eco_check.tcl
+
+TOP_ECO_CHECK_SCRIPTS := $(TOP_DIR)/flow/top/eco_check.tcl $(TOP_DIR)/flow/common/eco_check.tcl
+
 $(TOP_BUILD)/eco1.spef: $(TOP_BUILD)/eco1.odb $(TOP_DIR)/flow/common/kit.tcl
 	$(call TOP_EXTRACT,$<,$@)
 
-$(TOP_BUILD)/eco2.spef: $(TOP_BUILD)/eco2.odb $(TOP_DIR)/flow/common/kit.tcl
+$(TOP_BUILD)/eco.spef: $(TOP_BUILD)/eco.odb $(TOP_DIR)/flow/common/kit.tcl
 	$(call TOP_EXTRACT,$<,$@)
 
-$(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
+$(TOP_BUILD)/eco1.checked: $(TOP_BUILD)/eco1.spef $(TOP_ECO_CHECK_SCRIPTS) $(TOP_LATE_FINAL)
+	$(call TOP_ECO_CHECK,$(TOP_BUILD)/eco1.odb)
+	touch $@
+
+$(TOP_BUILD)/eco.checked: $(TOP_BUILD)/eco.spef $(TOP_ECO_CHECK_SCRIPTS) $(TOP_LATE_FINAL)
+	$(call TOP_ECO_CHECK,$(TOP_BUILD)/eco.odb)
+	touch $@
+
+$(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_DIR)/flow/top/eco.tcl \
+                       $(TOP_DIR)/flow/top/repairs.tcl $(TOP_LATE_FINAL)
 	$(call TOP_ECO,$(TOP_BUILD)/routed.odb,$(TOP_BUILD)/routed.spef,$@)
 
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/eco1.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/eco1.spef $(TOP_BUILD)/eco1.checked \
+                      $(TOP_DIR)/flow/top/eco.tcl $(TOP_DIR)/flow/top/repairs.tcl $(TOP_LATE_FINAL)
 	$(call TOP_ECO,$(TOP_BUILD)/eco1.odb,$(TOP_BUILD)/eco1.spef,$@)
 
-$(TOP_BUILD)/eco3.spef: $(TOP_BUILD)/eco3.odb $(TOP_DIR)/flow/common/kit.tcl
-	$(call TOP_EXTRACT,$<,$@)
-
-$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/eco2.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
-	$(call TOP_ECO,$(TOP_BUILD)/eco2.odb,$(TOP_BUILD)/eco2.spef,$@,ECO_HOLD_SETUP_MARGIN=15)
-
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco3.odb $(TOP_BUILD)/eco3.spef $(TOP_DIR)/flow/top/eco.tcl $(TOP_LATE_FINAL)
-	$(call TOP_ECO,$(TOP_BUILD)/eco3.odb,$(TOP_BUILD)/eco3.spef,$@,ECO_HOLD_SETUP_MARGIN=15)
-
-eco-top: $(TOP_BUILD)/eco.odb
+eco-top: $(TOP_BUILD)/eco.checked
 
 # The slices' GDS is merged into the top's, so the final layout waits for it.
 TOP_SLICE_GDS := $(TOP_DIR)/build/tmu_slice/final.gds
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb $(TOP_DIR)/flow/top/finish.tcl $(TOP_LATE_FINAL) $(TOP_SLICE_GDS)
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.checked $(TOP_DIR)/flow/top/finish.tcl $(TOP_LATE_FINAL) $(TOP_SLICE_GDS)
 	$(TOP_OPENROAD_FINAL) -log $(TOP_BUILD)/finish.log flow/top/finish.tcl
 
 final-top: $(TOP_BUILD)/final.gds

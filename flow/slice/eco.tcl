@@ -141,6 +141,7 @@ if {[dict get $work slew] == 0 && [dict get $work cap] == 0 && [dict get $work c
     && [dict get $work setup_ps] >= $setup_margin - 3 && [dict get $work hold_ps] >= $hold_margin - 3 \
     && [dict get $work sram_off] == 0} {
   puts "eco: $round has nothing to repair and writes its input unchanged"
+  close [open [file rootname $::env(ECO_OUT)].changed w]
   write_db $::env(ECO_OUT)
   exit 0
 }
@@ -368,4 +369,14 @@ gate_supplies {VDD VSS} 1
 flow_gate_finish "eco"
 
 report_cell_summary "eco"
+
+# Instances added, moved or resized, for the round's result check
+set channel [open [file rootname $::env(ECO_OUT)].changed w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [placement_signature $inst]} {
+    puts $channel $name
+  }
+}
+close $channel
 write_db $::env(ECO_OUT)

@@ -101,23 +101,26 @@ foreach iterm $macro_pins {
 # Slice clock branches
 # ----------------------------------------------------------------------------
 
-# A view written from the routed slice has its clock tree in every arc, and
-# its clock_tree_path arcs give that insertion delay. The slice's clk pin must
-# then be reached earlier than the top's registers by the same amount. An
-# estimated view is written with an ideal clock and its min arc is zero, so
-# the slice is clocked with the registers.
+# The slice's port budgets count from the mean clock arrival at its own
+# registers, which its views carry beside them (tmu_slice_CORNER.arrival).
+# The slice's clk pin is reached earlier than the top's registers by that
+# amount, so that the slices' registers share the top's mean. The midpoint
+# of the view's clock_tree_path arcs, used before, lay 22.8 ps (SS) and
+# 17.6 ps (FF) later than that mean, so the slices' registers of run
+# clean_rebuild_1 were clocked 23 to 31 ps ahead of the top's at SS, and
+# flat timing with a reference register chosen over both missed port hold
+# by 8.4 ps. An estimated view has an ideal clock and a mean of zero, so
+# the slice is then clocked with the registers.
 proc view_insertion_ps {lib_file} {
-  set text [read [set channel [open $lib_file]]]
+  set file [file rootname $lib_file].arrival
+  if {![file exists $file]} { error "cts: no mean register arrival beside $lib_file" }
+  set channel [open $file]
+  set lines [lsearch -all -inline -not -regexp [split [string trim [read $channel]] "\n"] {^#}]
   close $channel
-  set pin_start [string first {pin("clk")} $text]
-  set pin_text  [string range $text $pin_start [expr {$pin_start + 1200}]]
-  set low  ""
-  set high ""
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $pin_text -> low
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $pin_text -> high
-  if {$low eq "" || $high eq ""} { error "no clock_tree_path arcs on clk in $lib_file" }
-  if {$low == 0} { return 0.0 }
-  return [expr {($low + $high) / 2.0}]
+  if {[llength $lines] != 1 || ![string is double -strict [lindex $lines 0]]} {
+    error "cts: $file holds no single arrival"
+  }
+  return [lindex $lines 0]
 }
 
 set insertion {}
@@ -426,7 +429,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup keeps 10 ps at the placement estimate, since routing took 30 ps
 # from the clock tree's slack on the top of run top_route_1.
 repair_timing -setup -setup_margin 10 -max_passes 5
-repair_hold 5 -placement
+# Hold keeps 15 ps here and at global route, over the ECO's 10 ps. With 5 ps
+# here, the first ECO round of run clean_rebuild_1 found 730 endpoints
+# between +1.3 and +10 ps and gave each a hold cell on the routed top.
+repair_hold 15 -placement 10
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/corners.tcl
+source $project_root/flow/top/repairs.tcl
 
 read_db $build_dir/cts.odb
 kit_set_dont_use
@@ -26,6 +27,26 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Netlist and clock fixes
+# ----------------------------------------------------------------------------
+
+# The ECO rounds of run clean_rebuild_1 mended a scan chain that ended on a
+# synchronizer stage, a tie net with 18 loads at 576 ps, ten clock pins at
+# 106 ps on the header SRAMs' leaf and a port register behind its own clock
+# buffer, each on the routed top. They are mended here instead, on the
+# placement estimate, which is refreshed after each database edit.
+set ::repair_refresh {estimate_parasitics -placement}
+estimate_parasitics -placement
+set block [ord::get_db_block]
+scan_tail_repair $block 0
+repair_refresh
+tie_fanout_repair $block 0 route
+clock_slew_repair route 60e-12
+port_register_clock_moves $block 0
+set ::repair_refresh {}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -53,13 +74,17 @@ report_stage "global route, before repair" $build_dir/global_route_before.rpt
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+# Extraction read up to 24% more slew than this estimate on the routed top of
+# run clean_rebuild_1 (396 ps against the Liberty limit of 320 ps).
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-repair_timing -setup -setup_margin 8 -repair_tns 100
-repair_hold 5 -global_routing
+# Detailed routing took 21 ps of setup at SS from this estimate on the top of
+# run clean_rebuild_1 (+8.1 to -12.8 ps), so setup keeps 30 ps here.
+repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_hold 15 -global_routing 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
