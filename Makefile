@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check signoff model-test four-state scan-shift flat-timing decode-rate clock-tree bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test four-state scan-shift flat-timing decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -17,6 +17,7 @@ all: place-slice place-top
 
 include flow/slice.mk
 include flow/top.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -43,6 +44,11 @@ clock-tree:
 
 flat-timing:
 	bash scripts/flat_timing.sh
+
+# Thermal sensor timing, keep-out and rail, from the final top and its
+# whole sign-off run
+sensor-check:
+	bash scripts/sensor_check.sh
 
 # Decoder cycles per tile at three decode widths (16 as built, 8 and 4)
 decode-rate:
@@ -111,21 +117,25 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Levels in order: the slice to its routing and the views of the routed
-# slice; then, side by side, the slice's ECO, GDS, final views and whole run
-# (6 threads and 6 checks at a time) and the top's synthesis to routing on
-# the routed slice's views (8 threads); then the top's ECO rounds and GDS on
-# the final views, its whole run, and the project's own checks on the
-# results. A stage that fails stops the command.
+# slice; then, side by side, the slice's ECO, GDS and final views (6 threads)
+# and the top's synthesis to routing on the routed slice's views (8
+# threads); then, side by side, the slice's whole run (6 checks at a time)
+# and the top's two ECO rounds and GDS on the final views; then the top's
+# whole run, the project's own checks on the results and the hand-off views.
+# A stage that fails stops the command.
 signoff:
 	$(MAKE) --no-print-directory route-slice views-slice-routed
-	$(MAKE) --no-print-directory -j 2 signoff-slice route-top
-	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory -j 2 final-slice-views route-top
+	$(MAKE) --no-print-directory -j 2 signoff-slice final-top
 	signoff run signoff/ketou_tmu.toml -j 8
 	$(MAKE) --no-print-directory -f flow/slice.mk check-slice
 	$(MAKE) --no-print-directory -f flow/top.mk check-top
-	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing
+	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing sensor-check
+	$(MAKE) --no-print-directory -j 2 handoff
 
-.PHONY: signoff-slice
+.PHONY: final-slice-views signoff-slice
+final-slice-views: final-slice views-slice
+
 signoff-slice: final-slice views-slice
 	signoff run signoff/tmu_slice.toml -j 6
 
