@@ -31,6 +31,7 @@ top_route_5         a2a030f  global route     +9.8        0.0       -0.8        
 top_route_6         cd0e1d8  sign-off         +8.2        0.0       +8.6         0      0      4,499.6
 top_route_7         2227f3f  sign-off        +10.1        0.0      +10.2         0      0      4,496.4
 clean_rebuild_1     3a77dca  sign-off         +8.9        0.0       +8.8         0      0      4,497.6
+top_route_8         1d86fec  sign-off        +14.9        0.0      +23.2         0      0      4,549.6
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -57,4 +58,5 @@ top_route_5         top on slice_route_5; detailed routing stalled at M5 strap e
 top_route_6         top on the grid that keeps 1 um from the slices' pin edge; four ECO rounds, GDS; SIGNOFF OPEN (ir)
 top_route_7         top with twelve M7 straps per 10.8 um over each slice and 40 ps boundary hold; four ECO rounds, GDS; SIGNOFF PASS
 clean_rebuild_1     make signoff in a fresh clone: both levels rebuilt, both SIGNOFF PASS; flat timing's port hold miss
+top_route_8         top from its clock tree with slices balanced to their register mean and hold repaired before routing; one working ECO round; SIGNOFF PASS, flat timing passes
 ==================  ===============================================================

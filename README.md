@@ -8,25 +8,24 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-Both levels pass their whole sign-off runs, and one command rebuilds them
-from a clean checkout (it then ends with an error at its last step, flat
-timing; see Status). The slice: run `slice_route_5` (commit `0848302`),
-built from synthesis in an empty folder, ends in `SIGNOFF PASS tmu_slice`,
-with setup +14.3 ps at SS, hold +9.2 ps at FF and VDD drop 0.393%. The
-top: run `top_route_7` (commit `2227f3f`, on the views of `slice_route_5`,
-with twelve M7 straps in every 10.8 um over each slice) reached GDS after
-four ECO rounds and ended in `SIGNOFF PASS ketou_tmu`. Then `make signoff`
-in a fresh clone (run `clean_rebuild_1`, commit `3a77dca`) rebuilt the
-slice's databases byte for byte as in `slice_route_5` and the top's up to
-routing byte for byte as in `top_route_7`; its top's ECO rounds differ, since those of
-`top_route_7` had read a stale list, and its whole sign-off run ends in
-`SIGNOFF PASS ketou_tmu` (29 checks pass): setup +8.9 ps at SS, hold
-+7.2 ps at FF, port skew 39.0 ps, IR drop VDD 1.35% and VSS 1.13%, DRC
-and LVS clean. That run's top is the one of record below. On its layout
-the scan shift simulation passes every chain and boundary hold in flat
-timing keeps at least 29.9 ps (R9: 25); flat timing's func mode still fails
-on port hold against a reference register chosen over the flat netlist
-(see Status).
+Both levels pass their whole sign-off runs. The slice of record is run
+`slice_route_5` (commit `0848302`, built from synthesis in an empty
+folder): `SIGNOFF PASS tmu_slice`, setup +14.3 ps at SS, hold +9.2 ps at FF,
+VDD drop 0.393%. The top of record is run `top_route_8` (commit `1d86fec`
+for the flow, on the slice of `slice_route_5`): its clock tree, routing
+and ECO were rebuilt in the working build on the placement that run
+`clean_rebuild_1` had made from a clean checkout, and its whole run ends in
+`SIGNOFF PASS ketou_tmu` (30 checks pass, the die-area goal among them):
+setup +14.9 ps at SS, hold +9.6 ps at FF, port skew 43.1 ps, IR drop VDD
+1.35% and VSS 1.18%, DRC and LVS clean. On that layout every project check
+passes: flat timing against both reference registers in both modes at SS
+and FF (their spread is now 0.9 ps), scan shift through every chain, the
+four-state check, the sensor's figures, the clock tree and the hand-off
+views with their check. The top needed one working ECO round and one that
+found nothing, in place of four, and its stages from the clock tree on
+took 106 minutes. `make signoff` from a clean checkout has not yet run on
+these changes (see Status); run `clean_rebuild_1` (commit `3a77dca`) did
+so on the older flow, in 6 h 34 min with an error at flat timing.
 The figures in this file come from the runs that they name; the README's
 own text is as of the commit that last changed it.
 
@@ -35,9 +34,9 @@ own text is as of the commit that last changed it.
 The routed slice of run `slice_route_5`: the eight SRAMs along the north edge
 and the decoder and read path below them.
 
-![Final top](doc/images/ketou_tmu_final_clean_rebuild_1.png)
+![Final top](doc/images/ketou_tmu_final_top_route_8.png)
 
-The final top of run `clean_rebuild_1`: the four slices as their abstracts, two
+The final top of run `top_route_8`: the four slices as their abstracts, two
 mirrored pairs around the spine, with the header SRAMs at the spine's west
 end and the sensor in its keep-out.
 
@@ -50,17 +49,21 @@ rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +8.9 ps | `slice_route_5`, `clean_rebuild_1` |
-| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +7.2 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +14.9 ps | `slice_route_5`, `top_route_8` |
+| Hold, every corner | >= 0 | slice +9.2 ps at FF; top +9.6 ps at FF | same |
+| Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func: R0 setup +180.2 ps SS, hold +40.5 ps FF; MX setup +148.3 ps SS, hold +41.0 ps FF; VDD drop R0 8.48 mV, MX 8.30 mV; the top's GDS with all four copies passes DRC and LVS | `top_route_8` |
+| Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +603.4 ps, hold +201.0 ps; CODE_VALID +486.3 ps, +226.1 ps; TRIM (100 ps setup, 40 ps hold at the pins) +478.0 ps, +11.6 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.237%, pins of `u_sensor` and its port alone | `top_route_8` (`make sensor-check`) |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
-| Cells per slice, as placed | about 24,000 | 25,088 routed (19,642 placed) | `slice_route_5` |
-| Top's own cells, as placed | about 17,000 | 24,513 placed, 28,869 in the final layout (over, see `top_place_1`) | `clean_rebuild_1` |
+| Decode rate per slice | one subblock a cycle, a tile in about 26 cycles (about 50 at width 8) | decoder's own cycles per tile, first payload line to last write, at full line rate: 27 at `DECODE_WIDTH` 16, 51 at 8, 99 at 4 (every tile but one in each run; that tile waited about 285 cycles behind 289 back-to-back lookups, whose reads win over decoder writes by the specification) | `make decode-rate` |
+| Die area | slice <= 9,760 um2, top <= 52,800 um2 | 9,752.1 um2; 52,731.5 um2 | `slice_route_5`, `top_route_8` |
+| Cells per slice, as placed | about 24,000 (corrected in the specification to 19,973 at synthesis) | 19,642 placed, 25,088 routed | `slice_route_5` |
+| Top's own cells, as placed | about 17,000 (corrected to 24,106 at synthesis) | 24,513 placed, 29,360 in the final layout | `clean_rebuild_1`, `top_route_8` |
 | Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
-| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `clean_rebuild_1` |
+| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_8` |
 | Channel between slice columns | <= 10 um | 5.3 um | `top_route_6` (placed) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.35%, VSS 1.13% | `slice_route_5`, `clean_rebuild_1` |
-| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 42.6 ps | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.35%, VSS 1.18%, `VDD_SENSE` 0.24% | `slice_route_5`, `top_route_8` |
+| Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 36.1 ps at register pins (59.3 ps at the header SRAM's clock pin) | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
@@ -68,105 +71,114 @@ rests on their typical-only models, so it is an estimate.
 
 RTL freeze: **declared at commit `33094d9`**. From it on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. The basis: the slice's whole sign-off on today's RTL passes (run
-`slice_route_5`: rtl, equiv, gatesim, bench, coverage and mutants among its
-27 checks), and sign-off's `rtl` check passes 6 of 6 items on the top
-synthesized from today's RTL (a probe with `synth.odb` as the layout). The
-last change, `33094d9`, keeps the fill engine's `state` and `fill_slice` in
-binary (`fsm_encoding = "none"`) and the four slice reset copies and
-`rd_ready_q` apart, since synthesis had re-encoded and merged them, so that
-the top's RTL comparison of run `top_route_2` could not pair registers (a
-Verilator co-simulation of that RTL against its `synth.v` had found no
-output difference). The routed top's whole run on this RTL (run
-`top_route_6`) passes the RTL comparison, equivalence and gate-level
-simulation, and none of its misses calls for an RTL change. The slices' assertions wait for a 16-bit key that reset writes
-(commit `3ac4a42`); the key has no load, but the assertion code reaches the
-mapper, so today's slice synthesizes to 19,973 cells, against the 20,152 of
-the older netlist of runs `slice_route_3` and `slice_route_4` (same 3,750
-flip-flops). Coverage (90% of lines and branches) runs in CI at both levels.
+commit. None has been made since. Coverage (90% of lines and branches)
+runs in CI at both levels.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
+  The specification's planned sizes are corrected by unit from synthesis
+  (`scripts/unit_cells.sh`, generating `doc/unit_cells.txt`). The
+  integration notes give the outline, the pin table by edge and layer
+  (`scripts/pin_table.tcl`), the bumps, clock insertion, the port budgets
+  and their reference register, resets, scan chains, the sensor and the
+  hand-off views. The design review names the runs that cover R9, R10 and
+  R12 (flat timing and the top's sign-off IR item, both passing).
 - Python reference model with hand-worked cases (`model/`, `tests/`).
 - Full RTL of both levels in `rtl/`, at full size: four slices and all 34
   SRAMs.
 - Self-checking testbench in `tb/`: eleven runs pass on the RTL at both levels,
   with 1.000 samples per cycle and a hit latency of 9 cycles. Coverage passes
   at both levels, in CI. Mutation testing catches 28 of 30 at both levels.
+  A monitor bound into the slice measures the decoder's cycles per tile at
+  three widths (`make decode-rate`, in CI).
 - Four-state reset check (`scripts/four_state.sh`).
 - Sensor LEF, Liberty (SS, TT, FF) and model, SRAM simulation models.
 - Constraints for both levels in both modes (`constraints/`).
+- The locked limits, with the die-area goals of both levels, are copied in
+  `signoff/`, and whole runs judge the goals.
 - Flow from synthesis (OpenROAD-flow-scripts) through the project's own
-  floorplan, scan swap and stitch, power grid, placement, clock tree, routing,
-  scripted ECO rounds (two in the slice, four in the top), fill, GDS and
-  views, each stage saving a database.
-  A gate stops a stage on unmatched constraints, unconstrained endpoints,
-  illegal macros and unconnected supplies.
+  floorplan, scan swap and stitch, power grid, placement, clock tree,
+  routing, scripted ECO rounds (two at each level), fill, GDS and views,
+  each stage saving a database. A gate stops a stage on unmatched
+  constraints, unconstrained endpoints, illegal macros and unconnected
+  supplies.
+- The top's clock tree balances each slice's clock pin with the mean
+  arrival at the slice's registers, which the slice's views carry, so that
+  the slices' registers share the top's mean (run `top_route_8`: flat and
+  sign-off reference registers within 0.9 ps). Hold is repaired to 15 ps
+  at the clock tree and global route, the ECO's netlist repairs run before
+  global route, and the top's first ECO round changed 39 cells where run
+  `clean_rebuild_1`'s four rounds added about 850 hold buffers.
+- Each ECO round at both levels is checked on its extraction
+  (`flow/common/eco_check.tcl`): a slew, capacitance or fanout violation or
+  a setup miss on a cell that the round changed stops the build. It fails
+  on round 3 of run `clean_rebuild_1` (the HB4xp67 on `req_data[51]`,
+  -47.7 ps) and passes on both slice rounds of run `slice_route_5` and
+  both top rounds of run `top_route_8`. The hold repair is followed by a
+  second slew repair and keeps 10 ps of setup.
 - Early sign-off passes at both levels on the placed databases, and both
-  floorplan checks pass (they hold the die and core to the plan's area).
-- The slice's whole sign-off (run `slice_route_5`, from synthesis in an
-  empty folder): `SIGNOFF PASS tmu_slice`, 27 checks pass and six are not
-  applicable. Run `slice_route_4` had passed too, on the older netlist.
-- The top's stages up to detailed routing read the views of the routed
-  slice before its ECO (`make views-slice-routed`), so that the top's
-  routing overlaps the slice's ECO; its ECO rounds and finish read the final
-  views.
-- Scan shift simulation through every chain of the final netlists of both
-  levels (runs `top_route_7` and `clean_rebuild_1`: 9 top chains, 2,447 to 2,452 flops in chains 0
-  to 7 through the four slices and 62 in chain 8, 0 mismatches) and of both
-  placed levels (run `scan_shift_placed`).
-- The top to GDS and its whole sign-off run at both levels: run
-  `top_route_7` on the slice of run `slice_route_5` (`SIGNOFF PASS` at
-  both), with `signoff/pending` empty.
-- `make signoff` from a clean checkout (run `clean_rebuild_1`): in a fresh
-  clone it rebuilt the slice (its databases byte for byte as in
-  `slice_route_5`) and the
-  top to GDS, ran both whole sign-off runs (`SIGNOFF PASS` at both) and the
-  project's checks. It was stopped once, in the slice's ECO round 2, and
-  went on in the same folder after a fast-forward that changed no input of
-  a built stage; its record says what ran when. Its flat timing failed, as
-  listed below, so the command ended with an error at that last step.
-  Clock tree figures (`make clock-tree`): slice skew 116.4 ps and insertion
-  292.8 ps at SS (run `slice_route_5`), top 157.8 ps and 431.3 ps (run
-  `clean_rebuild_1`), clock-pin slew at TT 44.0 ps and 52.5 ps (earliest to
-  latest register arrival, so wider than sign-off's skew figure). Flat
-  timing (run `clean_rebuild_1`): boundary hold at least 29.9 ps at FF and
-  84.3 ps at SS; shift mode passes.
-- The top's ECO (flow/top/eco.tcl, four rounds) frees the nets around a
-  cell that the router names in DRT-1231 and, in a round's last attempt,
-  every net; keeps scan chains off synchronizer stages at their ends; gives
-  each load of a slow tie net its own tie cell; moves a port register off
-  its own clock buffer to a leaf at the mean arrival; and keeps 15 ps of
-  setup in the hold repair of its last two rounds. Each came from a
-  sign-off or router miss of run `top_route_6`.
+  floorplan checks pass.
+- The slice's whole sign-off (run `slice_route_5`): `SIGNOFF PASS
+  tmu_slice`, 27 checks pass.
+- The top's whole sign-off on the layout of run `top_route_8`: `SIGNOFF PASS
+  ketou_tmu`, 30 checks pass, `signoff/pending` empty.
+- Project checks on that layout: flat timing in both modes at SS and FF
+  against both reference registers, with the slice budgets at each copy's
+  pins and a table by orientation (`make flat-timing`); scan shift through
+  every chain (9 top chains, 0 mismatches); four-state; clock tree; the
+  sensor's figures (`make sensor-check`).
+- Hand-off views (`make handoff`, run last by `make signoff`): the top's
+  GDS, abstract LEF, Liberty models (func SS, TT, FF, shift SS, FF),
+  netlists, SPEF, SDC, sensor views and slice budgets, with a check that
+  times the models in a register wrapper against the routed top (largest
+  difference 1.4 ps, tolerance 3 ps, on the views of run `top_route_8`).
+- `make signoff` from a clean checkout on the older flow (run
+  `clean_rebuild_1`): both levels `SIGNOFF PASS`, ended with an error at
+  flat timing.
 
 Open:
-- Flat timing (run `clean_rebuild_1`, final layout): func mode fails on
-  port hold alone, -8.4 ps at SS and -1.3 ps at FF (`req_data[63]` and
-  `req_data[13]` into the request queue), when the SDC's reference register
-  is chosen over the flat netlist, where it is a slice's register. The
-  check also times each mode and corner against the register that sign-off
-  chose over the top's own registers, read from the sign-off run's
-  effective SDC: func mode then passes with sign-off's own figures (setup
-  +8.9 ps and hold +8.8 ps at SS, +199.2 and +7.2 ps at FF), so the miss
-  comes from the reference alone (the same held in run `top_route_7`). The
-  flat-reference sessions stay in the check, which therefore still fails.
-  Boundary hold passes with the ECO's 40 ps margin (run `top_route_6`:
-  21.4 ps out of slice 0 at FF). Shift mode passes.
-- Cell counts against the estimates of the Ketou-TMU requirements (item 3,
-  Throughput; estimates, not limits):
-  slice 19,642 placed against about 24,000 (run `slice_route_5`), the top's
-  own 24,513 placed against about 17,000 (runs `top_route_6`,
-  `top_route_7` and `clean_rebuild_1`, the same placement).
-- The top's hold repair can put a delay cell in front of several loads: in
-  run `clean_rebuild_1` round 3 left an HB4xp67 on `req_data[51]` driving
-  four request-queue entries (285 ps slew), setup -47.7 ps at SS; round 4's
-  slew repair resized it, so the final layout passes, but a round with no
-  round after it would keep such a cell (see its record).
-- Three surviving mutants, which record `mutants_1` lists as changing no
-  output under any legal input (sign-off's mutants check passes at 93.3%).
+- `make signoff` from a clean checkout, in one go, on today's flow: not run
+  yet. By the stage times of runs `clean_rebuild_1` and `top_route_8` it
+  should take about 3 h 30 min with its critical path as the slice's
+  routing (41 min), the slice's ECO and views (70 min), the top's ECO with
+  one DRT-1231 retry and the finish (65 min), the top's whole run (15 min)
+  and the project's checks and views (14 min).
+- The release bars (`signoff run --release`): the slice fails only its
+  mutants check there, 23 of 30 caught over all modules against 26 (control
+  logic passes, 17 of 20), because a release does not count the slice's own
+  bench (an extra bench) and the top bench cannot see five survivors at the
+  top's ports (`lr_seq`, `qd_seq` and the quads' valid flags, which the top
+  does not read, and a credit reset). A checker of the slice's ports inside
+  the top bench caught them, but sign-off's design check rejects a bench
+  that reaches inside the design, so it was not kept. Making the slice's
+  own bench the slice's main bench would answer it and moves the slice's
+  power workload. The row cannot stand in `signoff/pending`, since the
+  normal whole runs pass their mutants check and a row under which nothing
+  fails fails the run. The top's release run has not been made.
+- The ECO's detailed routing stops once on DRT-1231 at
+  `u_request_queue.g_entry[1].entry_data[29]` in every run since
+  `top_route_7`, and its retry costs about 25 minutes.
+- Flat timing's table of slice budgets shows output hold budgets of 0 ps
+  that the top does not give (the top's capturing registers need up to
+  53 ps after a copy's reference edge; flat hold through those pins is
+  +115 ps or more at SS) and chain 3's tail 7.7 ps past the slice's output
+  budget at SS; each level's own sign-off times its side of these paths.
+- The header SRAM's clock pin is at 59.3 ps of slew at TT (the limit for a
+  register is 60 ps); sign-off's check counts register pins only.
+- The slice's synthesis gives ABC no delay target: the slice's SDC states
+  its period through a Tcl variable that the flow's period reader misses.
+  Changing it would change the slice's netlist, so it stays as it is.
+- The slice views are written from an SDC that keeps `set_load`, which the
+  hand-off's model writer found to slow the clock-to-output arcs of a
+  top-level model by 14 ps at SS; the slice's views were not measured.
+- The filter's one-product interpolation (about 3,000 cells, run
+  `top_place_1`) is area recovery after release, not built.
+- Three surviving top mutants and four slice mutants in the normal draw,
+  which record `mutants_1` lists as changing no output under any legal
+  input (sign-off's mutants check passes at 93.3%).
 
-No sign-off check is open; `signoff/pending` has no row.
+No sign-off check of a normal whole run is open; `signoff/pending` has no
+row.
 
 ## Use
 
@@ -176,8 +188,8 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, four-state check, both benches, both placements with their checks, early sign-off |
-| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each and the project's own checks (about six and a half hours on 15 cores, run `clean_rebuild_1`) |
+| `make check` | the test command: model tests, four-state check, both benches, the decode rate, both placements with their checks, early sign-off |
+| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each, the project's own checks and the hand-off views (6 h 34 min on 15 cores in run `clean_rebuild_1` on the older flow; today's flow is estimated at about 3 h 30 min) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
 | `make views-slice` | the final slice's LEF and Liberty (SS, TT, FF, one session each), which the top's ECO, finish and sign-off read |
@@ -185,6 +197,9 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | `make clock-tree` | skew, insertion delay and clock-pin slew of both routed levels at SS, TT and FF |
 | `make scan-shift` | shift simulation through every chain of both final netlists |
 | `make flat-timing` | flat timing of the top with all four slices, both modes, SS and FF, from the whole sign-off runs, with the port budgets' reference register chosen over the flat netlist and with the one that the top's sign-off chose |
+| `make sensor-check` | the thermal sensor's port timing, keep-out and `VDD_SENSE` figures from the final top and its whole run |
+| `make decode-rate` | the decoder's cycles per tile at `DECODE_WIDTH` 16, 8 and 4 |
+| `make handoff` | the hand-off views into `build/handoff/` and their check in a register wrapper |
 | `make picture-top` | the placed top's picture |
 | `make -f flow/slice.mk check-slice` | floorplan and scan targets of the placed slice |
 
