@@ -7,8 +7,15 @@ Ketou-TMU Interface Specification
 
 ``ketou_tmu`` connects to the texture pipeline, the L2, the APB control bus and
 the scan controller. Its ports are listed below. The budget is the input or
-output delay outside the unit, counted from the mean clock arrival at the
-unit's registers, with a minimum of 0. All ports are timed with a
+output delay outside the unit, with a minimum of 0. It counts from the clock
+arrival at the unit's reference register, the register of the top level's
+own logic nearest the mean clock arrival over the top level's own registers,
+each slice being read as its timing view. This is the register that
+sign-off times the ports against, and the unit's timing model states that
+mean arrival as the insertion delay that the GPU's clock tree must meet. The slices' clock pins are
+balanced so that their registers share that mean, so a reference chosen
+over every register of the unit lies within a picosecond of it (Ketou-TMU
+Integration Notes, section 5). All ports are timed with a
 ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
 
 ==================  ====  =====  =======  ========  ====================================
