@@ -54,8 +54,9 @@ sensor-check:
 decode-rate:
 	bash scripts/decode_rate.sh
 
+# The goals wait for the whole run, since the die-area goal needs the layout.
 bench-top:
-	signoff run signoff/ketou_tmu.toml -j 4 --only lock,design,bench,coverage,mutants,goals --out build/signoff/ketou_tmu.function
+	signoff run signoff/ketou_tmu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ketou_tmu.function
 
 bench-slice:
 	signoff run signoff/tmu_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/tmu_slice.function
