@@ -255,6 +255,22 @@ with the rail joined to the sensor and its port alone.
 pin, which sign-off's check of register clock pins does not count; 60 ps
 is the limit for a register.
 
+7.1 Release bars
+----------------
+
+``signoff run --release`` was run on both levels, each with its own
+``--out``. The slice's ended in ``SIGNOFF FAIL tmu_slice: 28 passed;
+failed: mutants``: a release does not count the slice's own bench, an
+extra bench, and the top bench catches 23 of 30 mutants over all modules
+(the bar is 26) and 17 of 20 in control logic. The five more that the
+slice's bench catches (``lr_seq``, ``qd_seq``, ``quad_valid`` and a credit
+reset) change only slice outputs that the top does not read. The top's
+ended in ``SIGNOFF FAIL ketou_tmu: 29 passed; failed: levels``, whose only
+item reads the slice's release report. With the slice's own bench as the
+slice's main bench, a trial in a scratch copy passed design, bench,
+coverage and mutants (28 of 30, 18 of 20); that change moves the slice's
+power workload and was not made.
+
 8 Times
 =======
 

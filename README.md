@@ -152,9 +152,15 @@ Open:
   the top bench caught them, but sign-off's design check rejects a bench
   that reaches inside the design, so it was not kept. Making the slice's
   own bench the slice's main bench would answer it and moves the slice's
-  power workload. The row cannot stand in `signoff/pending`, since the
-  normal whole runs pass their mutants check and a row under which nothing
-  fails fails the run. The top's release run has not been made.
+  power workload. With the slice's own bench as the main one, a trial in
+  a scratch copy caught 28 of 30 and 18 of 20 (bench, coverage and
+  mutants pass); it was not kept, since the slice's power figure, which
+  the top's IR run uses, would then come from another workload and both
+  whole runs would have to be made again. The row cannot stand in
+  `signoff/pending`, since the normal whole runs pass their mutants check
+  and a row under which nothing fails fails the run. The top's release run
+  on the layout of run `top_route_8` passes 29 checks, its mutants among
+  them, and fails only `levels`, because the slice's release run fails.
 - The ECO's detailed routing stops once on DRT-1231 at
   `u_request_queue.g_entry[1].entry_data[29]` in every run since
   `top_route_7`, and its retry costs about 25 minutes.
