@@ -155,8 +155,9 @@ Open:
   power workload. With the slice's own bench as the main one, a trial in
   a scratch copy caught 28 of 30 and 18 of 20 (bench, coverage and
   mutants pass); it was not kept, since the slice's power figure, which
-  the top's IR run uses, would then come from another workload and both
-  whole runs would have to be made again. The row cannot stand in
+  the top's IR run uses, would then come from another workload (its run
+  `seed=1` gives 56.7 mW against the 52.57 mW of the slice in the top
+  bench's workload) and both whole runs would have to be made again. The row cannot stand in
   `signoff/pending`, since the normal whole runs pass their mutants check
   and a row under which nothing fails fails the run. The top's release run
   on the layout of run `top_route_8` passes 29 checks, its mutants among
