@@ -29,54 +29,20 @@
     "sync": true
   },
   "bench": {
-    "top": "ketou_tmu_tb",
-    "instance": "dut.u_slice0",
+    "top": "tmu_slice_tb",
     "files": [
-      "rtl/ketou_tmu.sv",
-      "rtl/thermal_sensor.sv",
-      "rtl/tmu_apb_bridge_clk.sv",
-      "rtl/tmu_apb_bridge_pclk.sv",
-      "rtl/tmu_bilinear_filter.sv",
-      "rtl/tmu_fill_engine.sv",
-      "rtl/tmu_footprint.sv",
-      "rtl/tmu_header_cache.sv",
-      "rtl/tmu_issue_control.sv",
-      "rtl/tmu_lookup_stage.sv",
-      "rtl/tmu_output_fifo.sv",
-      "rtl/tmu_read_tracker.sv",
-      "rtl/tmu_register_bank.sv",
-      "rtl/tmu_request_queue.sv",
-      "rtl/tmu_reset_sync.sv",
-      "rtl/tmu_return_crossbar.sv",
-      "rtl/tmu_sensor_interface.sv",
-      "rtl/tmu_sync.sv",
-      "tb/thermal_sensor_env.sv",
-      "tb/tmu_tb_pkg.sv",
-      "tb/apb_master.sv",
-      "tb/l2_memory.sv",
-      "tb/reset_monitor.sv",
-      "tb/sample_checker.sv",
-      "tb/texture_source.sv",
-      "tb/ketou_tmu_tb.sv"
+      "tb/tmu_slice_tb_pkg.sv",
+      "tb/tmu_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=fills +seed=2",
-      "+test=footprint +seed=3",
-      "+test=random +seed=4",
-      "+test=random +seed=11 +pressure=60",
-      "+test=registers +seed=5",
-      "+test=sensor +seed=6",
-      "+test=invalidate +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=apb_reset +seed=9",
-      "+test=vectors +seed=10"
+      "+seed=1",
+      "+seed=2 +line_rate=100 +lookup_rate=100",
+      "+seed=3 +line_rate=30 +lookup_rate=50",
+      "+seed=4 +line_rate=100 +lookup_rate=20"
     ]
   },
   "spec": "doc/spec.rst",

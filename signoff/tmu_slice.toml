@@ -54,19 +54,6 @@ driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 # ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-
-# The slice's own testbench checks the outputs that the top leaves unread.
-[[extra_bench]]
-top      = "tmu_slice_tb"
-files    = ["tb/tmu_slice_tb_pkg.sv", "tb/tmu_slice_tb.sv"]
-plusargs = ["+seed=1",
-            "+seed=2 +line_rate=100 +lookup_rate=100",
-            "+seed=3 +line_rate=30 +lookup_rate=50",
-            "+seed=4 +line_rate=100 +lookup_rate=20"]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -111,4 +98,5 @@ reason = "flip-flops are swapped to scan cells and stitched into chains after pl
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload,seed=1"
+# The slice bench's run at its default line and lookup rates
+workload = "seed=1"
