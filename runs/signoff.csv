@@ -12,19 +12,19 @@ ketou_tmu,bench_throttled_samples_per_cycle_interval1,1
 ketou_tmu,bench_throttled_samples_per_cycle_interval255,0.003
 ketou_tmu,bench_throttled_samples_per_cycle_interval3,0.333
 ketou_tmu,bench_throttled_samples_per_cycle_interval5,0.2
-ketou_tmu,cell_area_um2,4496.44
+ketou_tmu,cell_area_um2,4549.57
 ketou_tmu,core_area_um2,51767.7
 ketou_tmu,die_area_um2,52731.5
 ketou_tmu,excepted_endpoints,1650
 ketou_tmu,exceptions,24
-ketou_tmu,hold_slack_ns,0.008167
+ketou_tmu,hold_slack_ns,0.009562
 ketou_tmu,max_delays_ns,0.943
 ketou_tmu,period_ns,0.943
-ketou_tmu,power_mw,232.453
-ketou_tmu,setup_slack_ns,0.010131
+ketou_tmu,power_mw,249.088
+ketou_tmu,setup_slack_ns,0.014942
 ketou_tmu,synth_cells,24106
 ketou_tmu,timed_endpoints,22166
-ketou_tmu,wire_length_um,298982
+ketou_tmu,wire_length_um,301436
 tmu_slice,cell_area_um2,3377.98
 tmu_slice,core_area_um2,9325.81
 tmu_slice,die_area_um2,9752.12
