@@ -93,7 +93,7 @@ R11   A slice synthesized at 24,000 cells       medium    ``DECODE_WIDTH`` is se
       124,000 to 132,000 in the unit.
 
 R12   The top's IR run sees the four hardened   high      The top's IR run takes each slice's own   |run-top-signoff|, slices
-      slices as macros. Unless each counts                SS power, which sign-off uses for a       loaded at 52.57 mW each
+      slices as macros. Unless each counts                SS power, which sign-off uses for a       loaded at 56.72 mW each
       with its routed run's power, the top                hardened block once the slice's routed
       grid passes with the slices unloaded,               run exists.
       although their SRAMs alone draw 56 mW.
@@ -135,5 +135,5 @@ R15   The toggle and the reset status of one    high      Each side synchronizes
 .. |run-slice-synth|      replace:: run slice_place_1 (synthesis)
 .. |run-slice-place|      replace:: run slice_place_1
 .. |run-top-place|        replace:: run top_place_2
-.. |run-flat-timing|      replace:: flat timing of run clean_rebuild_1 (boundary hold at least 29.9 ps at FF)
-.. |run-top-signoff|      replace:: the top's sign-off ir item, run clean_rebuild_1 (passes, VDD 1.35%)
+.. |run-flat-timing|      replace:: flat timing of run clean_rebuild_2 (boundary hold at least 40.5 ps at FF)
+.. |run-top-signoff|      replace:: the top's sign-off ir item, run clean_rebuild_2 (passes, VDD 1.452%)

@@ -8,63 +8,62 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-Both levels pass their whole sign-off runs. The slice of record is run
-`slice_route_5` (commit `0848302`, built from synthesis in an empty
-folder): `SIGNOFF PASS tmu_slice`, setup +14.3 ps at SS, hold +9.2 ps at FF,
-VDD drop 0.393%. The top of record is run `top_route_8` (commit `1d86fec`
-for the flow, on the slice of `slice_route_5`): its clock tree, routing
-and ECO were rebuilt in the working build on the placement that run
-`clean_rebuild_1` had made from a clean checkout, and its whole run ends in
-`SIGNOFF PASS ketou_tmu` (30 checks pass, the die-area goal among them):
-setup +14.9 ps at SS, hold +9.6 ps at FF, port skew 43.1 ps, IR drop VDD
-1.35% and VSS 1.18%, DRC and LVS clean. On that layout every project check
-passes: flat timing against both reference registers in both modes at SS
-and FF (their spread is now 0.9 ps), scan shift through every chain, the
-four-state check, the sensor's figures, the clock tree and the hand-off
-views with their check. The top needed one working ECO round and one that
-found nothing, in place of four, and its stages from the clock tree on
-took 106 minutes. `make signoff` from a clean checkout has not yet run on
-these changes (see Status); run `clean_rebuild_1` (commit `3a77dca`) did
-so on the older flow, in 6 h 34 min with an error at flat timing.
-The figures in this file come from the runs that they name; the README's
-own text is as of the commit that last changed it.
-
-![Routed slice](doc/images/tmu_slice_routed.png)
-
-The routed slice of run `slice_route_5`: the eight SRAMs along the north edge
-and the decoder and read path below them.
+The release build is run `clean_rebuild_2`: `make signoff` from a clean
+checkout of commit `80571d4`, which rebuilt both levels from synthesis to
+GDS. Its final databases are the same, byte for byte, as those of runs
+`slice_route_5` and `top_route_8`. The command stopped once, at the record
+check of each whole run, because that commit made the slice's own bench its
+main bench and `runs/signoff.csv` still held the figures of the former one
+(the slice's power moved from 52.57 to 56.72 mW). With the figures recorded
+again (commits `ff293c8` and `93cc4b7`) both whole runs end in `SIGNOFF
+PASS` on that build (`tmu_slice`: 27 checks; `ketou_tmu`: 28 checks, the
+die-area goal among them): setup +14.9 ps at SS, hold +9.6 ps at FF, IR
+drop VDD 1.452% and VSS 1.188%, DRC and LVS clean. Every project check
+passes on it, and `signoff run --release` passes at both levels
+(`tmu_slice`: 28 checks; `ketou_tmu`: 29). Without the stop, `make signoff`
+takes about 3 h 27 min on this machine. `make signoff` from a clean
+checkout of commit `93cc4b7` in one go is run `clean_rebuild_3`, which had
+not ended when this text was written. The figures in this file come from
+the runs that they name; the README's own text is as of the commit that
+last changed it.
 
 ![Final top](doc/images/ketou_tmu_final_top_route_8.png)
 
-The final top of run `top_route_8`: the four slices as their abstracts, two
-mirrored pairs around the spine, with the header SRAMs at the spine's west
-end and the sensor in its keep-out.
+The final top of run `clean_rebuild_2` (the same database as run
+`top_route_8`, whose picture this is): the four slices as their abstracts,
+two mirrored pairs around the spine, with the header SRAMs at the spine's
+west end and the sensor in its keep-out.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the commits that the
-run table (`runs/README.rst`) gives; bench figures are at the latest commit,
-whose `make check` gives them again. Every figure that involves the SRAMs
-rests on their typical-only models, so it is an estimate.
+Figures come from run `clean_rebuild_2` (commit `80571d4` for the build,
+`93cc4b7` for the recorded figures) unless the last column names another
+run. Its databases are those of runs `slice_route_5` and `top_route_8`, so
+their records hold the same figures. Bench figures are at the latest
+commit, whose `make check` gives them again. Every figure that involves the
+SRAMs rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +14.9 ps | `slice_route_5`, `top_route_8` |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +14.9 ps | `clean_rebuild_2` |
 | Hold, every corner | >= 0 | slice +9.2 ps at FF; top +9.6 ps at FF | same |
-| Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func: R0 setup +180.2 ps SS, hold +40.5 ps FF; MX setup +148.3 ps SS, hold +41.0 ps FF; VDD drop R0 8.48 mV, MX 8.30 mV; the top's GDS with all four copies passes DRC and LVS | `top_route_8` |
-| Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +603.4 ps, hold +201.0 ps; CODE_VALID +486.3 ps, +226.1 ps; TRIM (100 ps setup, 40 ps hold at the pins) +478.0 ps, +11.6 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.237%, pins of `u_sensor` and its port alone | `top_route_8` (`make sensor-check`) |
+| Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func, against the flat netlist's reference: R0 setup +180.2 ps SS, hold +40.5 ps FF; MX setup +146.2 ps SS, hold +41.0 ps FF; VDD drop R0 9.15 mV, MX 8.95 mV; the top's GDS with all four copies passes DRC and LVS | same |
+| Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +603.4 ps, hold +201.0 ps; CODE_VALID +486.3 ps, +226.1 ps; TRIM (100 ps setup, 40 ps hold at the pins) +478.0 ps, +11.6 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.237%, pins of `u_sensor` and its port alone | same (`make sensor-check`) |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Decode rate per slice | one subblock a cycle, a tile in about 26 cycles (about 50 at width 8) | decoder's own cycles per tile, first payload line to last write, at full line rate: 27 at `DECODE_WIDTH` 16, 51 at 8, 99 at 4 (every tile but one in each run; that tile waited about 285 cycles behind 289 back-to-back lookups, whose reads win over decoder writes by the specification) | `make decode-rate` |
-| Die area | slice <= 9,760 um2, top <= 52,800 um2 | 9,752.1 um2; 52,731.5 um2 | `slice_route_5`, `top_route_8` |
-| Cells per slice, as placed | about 24,000 (corrected in the specification to 19,973 at synthesis) | 19,642 placed, 25,088 routed | `slice_route_5` |
-| Top's own cells, as placed | about 17,000 (corrected to 24,106 at synthesis) | 24,513 placed, 29,360 in the final layout | `clean_rebuild_1`, `top_route_8` |
-| Slice utilization | 56% start | 56.0% placed, 61.3% routed | `slice_route_5` |
-| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_8` |
-| Channel between slice columns | <= 10 um | 5.3 um | `top_route_6` (placed) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.375% VSS; top VDD 1.35%, VSS 1.18%, `VDD_SENSE` 0.24% | `slice_route_5`, `top_route_8` |
+| Die area | slice <= 9,760 um2, top <= 52,800 um2 | 9,752.1 um2; 52,731.5 um2 | `clean_rebuild_2` |
+| Cells per slice, as placed | about 24,000 (corrected in the specification to 19,973 at synthesis) | 19,642 placed, 25,088 routed | same |
+| Top's own cells, as placed | about 17,000 (corrected to 24,106 at synthesis) | 24,513 placed, 29,360 in the final layout | same |
+| Slice utilization | 56% start | 56.0% placed, 61.3% routed | same |
+| SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_8` (same databases) |
+| Channel between slice columns | <= 10 um | 5.3 um | `clean_rebuild_2` (floorplan check) |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.376% VSS; top VDD 1.452%, VSS 1.188%, `VDD_SENSE` 0.237% | `clean_rebuild_2` |
+| Power at SS (workload) | none | slice 56.72 mW (its own bench, run `seed=1`); top 249.1 mW with the four slices | same |
 | Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 36.1 ps at register pins (59.3 ps at the header SRAM's clock pin) | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
+| Release bars (`signoff run --release`) | pass at both levels | both pass: slice 28 checks (mutants 28 of 30, 18 of 20), top 29 checks (mutants 28 of 30, 19 of 20; levels reads the slice's release run) | same |
+| `make signoff`, clean checkout | one go, under 5 h | about 3 h 27 min of stages; stopped once at the record checks (see Status) | `clean_rebuild_2`; `clean_rebuild_3` (one go, not ended) |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -74,6 +73,11 @@ needs a reason from a report, a review or a failing test, named in its
 commit. None has been made since. Coverage (90% of lines and branches)
 runs in CI at both levels.
 
+Release 1.0: commit `93cc4b7` is the candidate. Both release runs pass at
+it on the build of run `clean_rebuild_2`. It is named release 1.0 once
+`make signoff` from a clean checkout of it passes in one go (run
+`clean_rebuild_3`).
+
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
   The specification's planned sizes are corrected by unit from synthesis
@@ -81,16 +85,19 @@ Closed:
   integration notes give the outline, the pin table by edge and layer
   (`scripts/pin_table.tcl`), the bumps, clock insertion, the port budgets
   and their reference register, resets, scan chains, the sensor and the
-  hand-off views. The design review names the runs that cover R9, R10 and
-  R12 (flat timing and the top's sign-off IR item, both passing).
+  hand-off views. The design review names the runs that cover each
+  finding.
 - Python reference model with hand-worked cases (`model/`, `tests/`).
 - Full RTL of both levels in `rtl/`, at full size: four slices and all 34
   SRAMs.
-- Self-checking testbench in `tb/`: eleven runs pass on the RTL at both levels,
-  with 1.000 samples per cycle and a hit latency of 9 cycles. Coverage passes
-  at both levels, in CI. Mutation testing catches 28 of 30 at both levels.
-  A monitor bound into the slice measures the decoder's cycles per tile at
-  three widths (`make decode-rate`, in CI).
+- Self-checking testbenches in `tb/`: the top bench's eleven runs pass on
+  the RTL with 1.000 samples per cycle and a hit latency of 9 cycles, and
+  are the top's main bench. The slice's own bench (four runs) is the
+  slice's main bench, so that a release counts its mutants. Coverage passes
+  at both levels, in CI. Mutation testing catches 28 of 30 at both levels
+  (control logic: top 19 of 20, slice 18 of 20). A monitor bound into the
+  slice measures the decoder's cycles per tile at three widths (`make
+  decode-rate`, in CI).
 - Four-state reset check (`scripts/four_state.sh`).
 - Sensor LEF, Liberty (SS, TT, FF) and model, SRAM simulation models.
 - Constraints for both levels in both modes (`constraints/`).
@@ -101,70 +108,48 @@ Closed:
   routing, scripted ECO rounds (two at each level), fill, GDS and views,
   each stage saving a database. A gate stops a stage on unmatched
   constraints, unconstrained endpoints, illegal macros and unconnected
-  supplies.
+  supplies. Each ECO round is checked on its extraction
+  (`flow/common/eco_check.tcl`): a slew, capacitance or fanout violation or
+  a setup miss on a cell that the round changed stops the build.
 - The top's clock tree balances each slice's clock pin with the mean
   arrival at the slice's registers, which the slice's views carry, so that
-  the slices' registers share the top's mean (run `top_route_8`: flat and
-  sign-off reference registers within 0.9 ps). Hold is repaired to 15 ps
-  at the clock tree and global route, the ECO's netlist repairs run before
-  global route, and the top's first ECO round changed 39 cells where run
-  `clean_rebuild_1`'s four rounds added about 850 hold buffers.
-- Each ECO round at both levels is checked on its extraction
-  (`flow/common/eco_check.tcl`): a slew, capacitance or fanout violation or
-  a setup miss on a cell that the round changed stops the build. It fails
-  on round 3 of run `clean_rebuild_1` (the HB4xp67 on `req_data[51]`,
-  -47.7 ps) and passes on both slice rounds of run `slice_route_5` and
-  both top rounds of run `top_route_8`. The hold repair is followed by a
-  second slew repair and keeps 10 ps of setup.
-- Early sign-off passes at both levels on the placed databases, and both
-  floorplan checks pass.
-- The slice's whole sign-off (run `slice_route_5`): `SIGNOFF PASS
-  tmu_slice`, 27 checks pass.
-- The top's whole sign-off on the layout of run `top_route_8`: `SIGNOFF PASS
-  ketou_tmu`, 30 checks pass, `signoff/pending` empty.
-- Project checks on that layout: flat timing in both modes at SS and FF
-  against both reference registers, with the slice budgets at each copy's
-  pins and a table by orientation (`make flat-timing`); scan shift through
-  every chain (9 top chains, 0 mismatches); four-state; clock tree; the
-  sensor's figures (`make sensor-check`).
-- Hand-off views (`make handoff`, run last by `make signoff`): the top's
-  GDS, abstract LEF, Liberty models (func SS, TT, FF, shift SS, FF),
-  netlists, SPEF, SDC, sensor views and slice budgets, with a check that
-  times the models in a register wrapper against the routed top (largest
-  difference 1.4 ps, tolerance 3 ps, on the views of run `top_route_8`).
-- `make signoff` from a clean checkout on the older flow (run
-  `clean_rebuild_1`): both levels `SIGNOFF PASS`, ended with an error at
-  flat timing.
+  the flat and sign-off reference registers lie within 0.9 ps.
+- `make signoff` from a clean checkout (run `clean_rebuild_2`): both levels
+  rebuilt from synthesis to GDS, the same databases byte for byte as the
+  runs before it, both whole runs `SIGNOFF PASS` once the figures were
+  recorded again, every project check passing (floorplan, scan shift
+  through every chain, four-state, clock tree, flat timing against both
+  reference registers in both modes at SS and FF, the sensor's figures)
+  and the hand-off views built and checked (largest difference 1.4 ps,
+  tolerance 3 ps). Stage times are in its record.
+- Release bars: the slice's release run passes (28 checks; mutants 28 of
+  30 and 18 of 20), and so does the top's (29 checks; mutants 28 of 30
+  and 19 of 20; its levels check reads the slice's release run). Both ran
+  at commit `93cc4b7` on the build of run `clean_rebuild_2`.
+- `runs/signoff.csv` is recorded from the whole runs on the build of run
+  `clean_rebuild_2`.
 
 Open:
-- `make signoff` from a clean checkout, in one go, on today's flow: not run
-  yet. By the stage times of runs `clean_rebuild_1` and `top_route_8` it
-  should take about 3 h 30 min with its critical path as the slice's
-  routing (41 min), the slice's ECO and views (70 min), the top's ECO with
-  one DRT-1231 retry and the finish (65 min), the top's whole run (15 min)
-  and the project's checks and views (14 min).
-- The release bars (`signoff run --release`): the slice fails only its
-  mutants check there, 23 of 30 caught over all modules against 26 (control
-  logic passes, 17 of 20), because a release does not count the slice's own
-  bench (an extra bench) and the top bench cannot see five survivors at the
-  top's ports (`lr_seq`, `qd_seq` and the quads' valid flags, which the top
-  does not read, and a credit reset). A checker of the slice's ports inside
-  the top bench caught them, but sign-off's design check rejects a bench
-  that reaches inside the design, so it was not kept. Making the slice's
-  own bench the slice's main bench would answer it and moves the slice's
-  power workload. With the slice's own bench as the main one, a trial in
-  a scratch copy caught 28 of 30 and 18 of 20 (bench, coverage and
-  mutants pass); it was not kept, since the slice's power figure, which
-  the top's IR run uses, would then come from another workload (its run
-  `seed=1` gives 56.7 mW against the 52.57 mW of the slice in the top
-  bench's workload) and both whole runs would have to be made again. The row cannot stand in
-  `signoff/pending`, since the normal whole runs pass their mutants check
-  and a row under which nothing fails fails the run. The top's release run
-  on the layout of run `top_route_8` passes 29 checks, its mutants among
-  them, and fails only `levels`, because the slice's release run fails.
-- The ECO's detailed routing stops once on DRT-1231 at
-  `u_request_queue.g_entry[1].entry_data[29]` in every run since
-  `top_route_7`, and its retry costs about 25 minutes.
+- `make signoff` in one go from a clean checkout: run `clean_rebuild_2`
+  stopped once at the record checks, which the commits after it answer.
+  Run `clean_rebuild_3` repeats it at commit `93cc4b7`; until it passes,
+  release 1.0 is not named.
+- The top's VDD drop is 1.452% against its share of 1.5%. It stands at
+  `u_slice1`, and the slice's power now comes from the slice bench's run
+  `seed=1`, at a higher activity than the slice sees in the unit's
+  workload (56.72 against 52.57 mW).
+- The ECO's detailed routing stops once on DRT-1231 in each level's ECO
+  (`u_decoder.u_pointer.line_high[29]` in the slice's round 2,
+  `u_request_queue.g_entry[1].entry_data[29]` in the top's round 1), and
+  each retry costs 19 to 26 minutes of `make signoff`.
+- The slice's views are written from an SDC that keeps `set_load 5.0` on
+  its outputs. At FF this puts 6.8 to 7.5 ps more clock-to-output into
+  every output arc (measured on the final slice), which the top counts
+  again through the load index, so the top's own sign-off reads hold out of
+  the slices about 7 ps optimistic. Flat timing, which uses the slices'
+  netlists, gives boundary hold of at least 40.5 ps at FF. Writing the
+  views without the load changes the top's inputs and is left for after
+  release.
 - Flat timing's table of slice budgets shows output hold budgets of 0 ps
   that the top does not give (the top's capturing registers need up to
   53 ps after a copy's reference edge; flat hold through those pins is
@@ -175,17 +160,18 @@ Open:
 - The slice's synthesis gives ABC no delay target: the slice's SDC states
   its period through a Tcl variable that the flow's period reader misses.
   Changing it would change the slice's netlist, so it stays as it is.
-- The slice views are written from an SDC that keeps `set_load`, which the
-  hand-off's model writer found to slow the clock-to-output arcs of a
-  top-level model by 14 ps at SS; the slice's views were not measured.
 - The filter's one-product interpolation (about 3,000 cells, run
   `top_place_1`) is area recovery after release, not built.
-- Three surviving top mutants and four slice mutants in the normal draw,
-  which record `mutants_1` lists as changing no output under any legal
-  input (sign-off's mutants check passes at 93.3%).
+- Surviving mutants. Top: 0 (`x_luma_last_q` stuck at 0), 8
+  (`present_q` stuck at 1 in a chroma quad) and 109 (a fill-engine state
+  term), which record `mutants_1` lists as changing no output under any
+  legal input. Slice: 5 and 102 (`hold_open` stuck at 0 in tag entries'
+  gates) and 106 (the same in payload line 4) change only a register that a
+  legal sequence loads again before it is read; 11 (bank 0's SRAM enabled
+  while idle) changes `qd_y` only while `qd_y_valid` is low, where the
+  interface specification states no value.
 
-No sign-off check of a normal whole run is open; `signoff/pending` has no
-row.
+`signoff/pending` has no row: no check of a whole run is open.
 
 ## Use
 
@@ -196,7 +182,7 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: model tests, four-state check, both benches, the decode rate, both placements with their checks, early sign-off |
-| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each, the project's own checks and the hand-off views (6 h 34 min on 15 cores in run `clean_rebuild_1` on the older flow; today's flow is estimated at about 3 h 30 min) |
+| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each, the project's own checks and the hand-off views (about 3 h 27 min of stages on 15 cores in run `clean_rebuild_2`) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
 | `make views-slice` | the final slice's LEF and Liberty (SS, TT, FF, one session each), which the top's ECO, finish and sign-off read |
