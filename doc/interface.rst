@@ -368,7 +368,9 @@ lookup result             ``lr_hit`` or ``lr_miss`` after edge ``n+1``, once for
                           each ``lk_valid``.
 
 quad                      ``qd_*`` after edge ``n+3``, for hits only. A miss
-                          gives both valids 0.
+                          gives both valids 0. ``qd_y`` is undefined while
+                          ``qd_y_valid`` is 0, and ``qd_cb`` and ``qd_cr``
+                          while ``qd_c_valid`` is 0.
 
 fill start                ``fl_start`` picks the round-robin victim, clears its
                           valid bit at once and empties the payload buffer and

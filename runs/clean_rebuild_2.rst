@@ -201,7 +201,8 @@ payload line 4) change only a register that a legal input sequence loads
 again before it is read. Two (bank 0's SRAM enabled while idle, mutant 11,
 and the chroma quad's gate held open in the control draw of the previous
 bench) change ``qd_y``, ``qd_cb`` or ``qd_cr`` only while their valid is
-low, where the interface specification states no value.
+low, where the interface specification now states that they are
+undefined.
 
 8 Not run
 =========

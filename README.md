@@ -169,7 +169,7 @@ Open:
   gates) and 106 (the same in payload line 4) change only a register that a
   legal sequence loads again before it is read; 11 (bank 0's SRAM enabled
   while idle) changes `qd_y` only while `qd_y_valid` is low, where the
-  interface specification states no value.
+  interface specification leaves it undefined (section 10).
 
 `signoff/pending` has no row: no check of a whole run is open.
 
