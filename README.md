@@ -205,7 +205,7 @@ and the project's checks on them by `make signoff`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking testbenches of the unit and of the slice |
 | `model/`, `tests/` | reference model, its cases and the bench vectors |
 | `views/` | sensor views and SRAM simulation models |
 | `constraints/` | SDC by level and mode |
