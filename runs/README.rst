@@ -33,6 +33,8 @@ top_route_7         2227f3f  sign-off        +10.1        0.0      +10.2        
 clean_rebuild_1     3a77dca  sign-off         +8.9        0.0       +8.8         0      0      4,497.6
 top_route_8         1d86fec  sign-off        +14.9        0.0      +23.2         0      0      4,549.6
 clean_rebuild_2     80571d4  sign-off        +14.9        0.0      +23.2         0      0      4,549.6
+clean_rebuild_3     93cc4b7  ECO (lost)           .          .          .         .      .            .
+clean_rebuild_4     f6d3b9f  sign-off        +14.9        0.0      +23.2         0      0      4,549.6
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -61,4 +63,6 @@ top_route_7         top with twelve M7 straps per 10.8 um over each slice and 40
 clean_rebuild_1     make signoff in a fresh clone: both levels rebuilt, both SIGNOFF PASS; flat timing's port hold miss
 top_route_8         top from its clock tree with slices balanced to their register mean and hold repaired before routing; one working ECO round; SIGNOFF PASS, flat timing passes
 clean_rebuild_2     make signoff in a fresh clone with the slice's own bench as its main bench: the same databases as slice_route_5 and top_route_8; stopped at the record checks, both SIGNOFF PASS once recorded again; release runs
+clean_rebuild_3     make signoff in one go at 93cc4b7; the slice's whole run passed, then the machine and build were lost in the top's ECO round 1
+clean_rebuild_4     make signoff in one go from a clean checkout of f6d3b9f: exit 0 in 4 h 9 min, both SIGNOFF PASS, every project check and the hand-off views pass; release 1.0
 ==================  ===============================================================
