@@ -8,62 +8,59 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-The release build is run `clean_rebuild_2`: `make signoff` from a clean
-checkout of commit `80571d4`, which rebuilt both levels from synthesis to
-GDS. Its final databases are the same, byte for byte, as those of runs
-`slice_route_5` and `top_route_8`. The command stopped once, at the record
-check of each whole run, because that commit made the slice's own bench its
-main bench and `runs/signoff.csv` still held the figures of the former one
-(the slice's power moved from 52.57 to 56.72 mW). With the figures recorded
-again (commits `ff293c8` and `93cc4b7`) both whole runs end in `SIGNOFF
-PASS` on that build (`tmu_slice`: 27 checks; `ketou_tmu`: 28 checks, the
-die-area goal among them): setup +14.9 ps at SS, hold +9.6 ps at FF, IR
-drop VDD 1.452% and VSS 1.188%, DRC and LVS clean. Every project check
-passes on it, and `signoff run --release` passes at both levels
-(`tmu_slice`: 28 checks; `ketou_tmu`: 29). Without the stop, `make signoff`
-takes about 3 h 27 min on this machine. `make signoff` from a clean
-checkout of commit `93cc4b7` in one go is run `clean_rebuild_3`, which had
-not ended when this text was written. The figures in this file come from
-the runs that they name; the README's own text is as of the commit that
-last changed it.
+Release 1.0 is commit `f6d3b9f`. Its release build is run
+`clean_rebuild_4`: `make signoff` from a clean checkout of that commit, in
+one go with no stop, rebuilt both levels from synthesis to GDS, ran both
+whole sign-off runs, the project's checks and the hand-off views, and
+exited 0 after 4 h 9 min on this machine. Both whole runs end in `SIGNOFF
+PASS` (`tmu_slice`: 28 checks; `ketou_tmu`: 29 checks, the die-area goal
+and the record comparison among them): setup +14.9 ps at SS, hold +9.6 ps
+at FF, IR drop VDD 1.452% and VSS 1.188%, DRC and LVS clean. Every project check passes on it, and `signoff run
+--release` passes at both levels on its build in the working checkout, where the
+lock check compares the locked limits (`tmu_slice`: 29 checks;
+`ketou_tmu`: 30 checks).
+The design, constraint, flow, bench and sign-off files of `f6d3b9f` are
+those of `93cc4b7`; the commits between them change only documents. The
+figures in this file come from the runs that they name; the README's own
+text is as of the commit that last changed it.
 
 ![Final top](doc/images/ketou_tmu_final_top_route_8.png)
 
-The final top of run `clean_rebuild_2` (the same database as run
-`top_route_8`, whose picture this is): the four slices as their abstracts,
+The final top of run `clean_rebuild_4` (its picture is the same file,
+byte for byte, as that of run `top_route_8`, whose name it keeps): the four slices as their abstracts,
 two mirrored pairs around the spine, with the header SRAMs at the spine's
 west end and the sensor in its keep-out.
 
 ## Targets and results
 
-Figures come from run `clean_rebuild_2` (commit `80571d4` for the build,
-`93cc4b7` for the recorded figures) unless the last column names another
-run. Its databases are those of runs `slice_route_5` and `top_route_8`, so
-their records hold the same figures. Bench figures are at the latest
+Figures come from run `clean_rebuild_4` (commit `f6d3b9f`) unless the last
+column names another run. Every figure that it reports equals that of runs
+`clean_rebuild_2`, `slice_route_5` and `top_route_8`, so their records hold
+the same figures. Bench figures are at the latest
 commit, whose `make check` gives them again. Every figure that involves the
 SRAMs rests on their typical-only models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +14.9 ps | `clean_rebuild_2` |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +14.3 ps; top +14.9 ps | `clean_rebuild_4` |
 | Hold, every corner | >= 0 | slice +9.2 ps at FF; top +9.6 ps at FF | same |
 | Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func, against the flat netlist's reference: R0 setup +180.2 ps SS, hold +40.5 ps FF; MX setup +146.2 ps SS, hold +41.0 ps FF; VDD drop R0 9.15 mV, MX 8.95 mV; the top's GDS with all four copies passes DRC and LVS | same |
 | Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +603.4 ps, hold +201.0 ps; CODE_VALID +486.3 ps, +226.1 ps; TRIM (100 ps setup, 40 ps hold at the pins) +478.0 ps, +11.6 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.237%, pins of `u_sensor` and its port alone | same (`make sensor-check`) |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Decode rate per slice | one subblock a cycle, a tile in about 26 cycles (about 50 at width 8) | decoder's own cycles per tile, first payload line to last write, at full line rate: 27 at `DECODE_WIDTH` 16, 51 at 8, 99 at 4 (every tile but one in each run; that tile waited about 285 cycles behind 289 back-to-back lookups, whose reads win over decoder writes by the specification) | `make decode-rate` |
-| Die area | slice <= 9,760 um2, top <= 52,800 um2 | 9,752.1 um2; 52,731.5 um2 | `clean_rebuild_2` |
+| Die area | slice <= 9,760 um2, top <= 52,800 um2 | 9,752.1 um2; 52,731.5 um2 | `clean_rebuild_4` |
 | Cells per slice, as placed | about 24,000 (corrected in the specification to 19,973 at synthesis) | 19,642 placed, 25,088 routed | same |
 | Top's own cells, as placed | about 17,000 (corrected to 24,106 at synthesis) | 24,513 placed, 29,360 in the final layout | same |
 | Slice utilization | 56% start | 56.0% placed, 61.3% routed | same |
 | SLVT share | <= 32% of cells | slice 12.4% routed; top 7.4% in the final layout | `slice_route_5`, `top_route_8` (same databases) |
-| Channel between slice columns | <= 10 um | 5.3 um | `clean_rebuild_2` (floorplan check) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.376% VSS; top VDD 1.452%, VSS 1.188%, `VDD_SENSE` 0.237% | `clean_rebuild_2` |
+| Channel between slice columns | <= 10 um | 5.3 um | `clean_rebuild_4` (floorplan check) |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.393% VDD, 0.376% VSS; top VDD 1.452%, VSS 1.188%, `VDD_SENSE` 0.237% | `clean_rebuild_4` |
 | Power at SS (workload) | none | slice 56.72 mW (its own bench, run `seed=1`); top 249.1 mW with the four slices | same |
 | Clock-pin slew at TT | <= 60 ps | slice 44.0 ps; top 36.1 ps at register pins (59.3 ps at the header SRAM's clock pin) | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
-| Release bars (`signoff run --release`) | pass at both levels | both pass: slice 28 checks (mutants 28 of 30, 18 of 20), top 29 checks (mutants 28 of 30, 19 of 20; levels reads the slice's release run) | same |
-| `make signoff`, clean checkout | one go, under 5 h | about 3 h 27 min of stages; stopped once at the record checks (see Status) | `clean_rebuild_2`; `clean_rebuild_3` (one go, not ended) |
+| Release bars (`signoff run --release`) | pass at both levels | both pass, lock compared: slice 29 checks (mutants 28 of 30, 18 of 20), top 30 checks (mutants 28 of 30, 19 of 20; levels reads the slice's release run) | same |
+| `make signoff`, clean checkout | one go, under 5 h | one go, exit 0 in 4 h 9 min (two DRT-1231 retries, 47 min of it; stage times in the record) | `clean_rebuild_4` |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -73,10 +70,12 @@ needs a reason from a report, a review or a failing test, named in its
 commit. None has been made since. Coverage (90% of lines and branches)
 runs in CI at both levels.
 
-Release 1.0: commit `93cc4b7` is the candidate. Both release runs pass at
-it on the build of run `clean_rebuild_2`. It is named release 1.0 once
-`make signoff` from a clean checkout of it passes in one go (run
-`clean_rebuild_3`).
+Release 1.0: **commit `f6d3b9f`**, built by run `clean_rebuild_4` (`make
+signoff` from a clean checkout, in one go, exit 0). Both levels' release
+runs pass on that build.
+Run `clean_rebuild_3`, the same command at `93cc4b7`, was lost with its
+machine after the slice's whole run had passed; its record says what it
+reached.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
@@ -114,26 +113,24 @@ Closed:
 - The top's clock tree balances each slice's clock pin with the mean
   arrival at the slice's registers, which the slice's views carry, so that
   the flat and sign-off reference registers lie within 0.9 ps.
-- `make signoff` from a clean checkout (run `clean_rebuild_2`): both levels
-  rebuilt from synthesis to GDS, the same databases byte for byte as the
-  runs before it, both whole runs `SIGNOFF PASS` once the figures were
-  recorded again, every project check passing (floorplan, scan shift
+- `make signoff` from a clean checkout, in one go (run `clean_rebuild_4`,
+  exit 0 in 4 h 9 min): both levels rebuilt from synthesis to GDS with the
+  same figures as the runs before it, both whole runs `SIGNOFF PASS` with
+  the record comparison, every project check passing (floorplan, scan shift
   through every chain, four-state, clock tree, flat timing against both
   reference registers in both modes at SS and FF, the sensor's figures)
   and the hand-off views built and checked (largest difference 1.4 ps,
   tolerance 3 ps). Stage times are in its record.
-- Release bars: the slice's release run passes (28 checks; mutants 28 of
-  30 and 18 of 20), and so does the top's (29 checks; mutants 28 of 30
-  and 19 of 20; its levels check reads the slice's release run). Both ran
-  at commit `93cc4b7` on the build of run `clean_rebuild_2`.
+- Release bars: on the build of run `clean_rebuild_4` at commit `f6d3b9f`,
+  the slice's release run passes (29 checks with the lock; mutants 28 of
+  30 with one set aside, and 18 of 20), and so does the top's (30 checks;
+  mutants 28 of 30 and 19 of 20; its levels check reads the slice's
+  release run).
 - `runs/signoff.csv` is recorded from the whole runs on the build of run
-  `clean_rebuild_2`.
+  `clean_rebuild_2`, and the whole runs of run `clean_rebuild_4` compare
+  every figure with it within its tolerance.
 
 Open:
-- `make signoff` in one go from a clean checkout: run `clean_rebuild_2`
-  stopped once at the record checks, which the commits after it answer.
-  Run `clean_rebuild_3` repeats it at commit `93cc4b7`; until it passes,
-  release 1.0 is not named.
 - The top's VDD drop is 1.452% against its share of 1.5%. It stands at
   `u_slice1`, and the slice's power now comes from the slice bench's run
   `seed=1`, at a higher activity than the slice sees in the unit's
@@ -141,15 +138,19 @@ Open:
 - The ECO's detailed routing stops once on DRT-1231 in each level's ECO
   (`u_decoder.u_pointer.line_high[29]` in the slice's round 2,
   `u_request_queue.g_entry[1].entry_data[29]` in the top's round 1), and
-  each retry costs 19 to 26 minutes of `make signoff`.
+  each retry costs 24 to 31 minutes of `make signoff` (run
+  `clean_rebuild_4`).
 - The slice's views are written from an SDC that keeps `set_load 5.0` on
   its outputs. At FF this puts 6.8 to 7.5 ps more clock-to-output into
-  every output arc (measured on the final slice), which the top counts
-  again through the load index, so the top's own sign-off reads hold out of
-  the slices about 7 ps optimistic. Flat timing, which uses the slices'
-  netlists, gives boundary hold of at least 40.5 ps at FF. Writing the
-  views without the load changes the top's inputs and is left for after
-  release.
+  every output arc (mean 7.0 ps over 120 arcs), which the top counts
+  again through the load index. With views written without the load, the
+  top's sign-off slack check on the final top of run `clean_rebuild_4`
+  gives the same worst slack (+14.9 ps setup, +9.6 ps hold), and the worst
+  hold through the slices' outputs at FF falls from 62.1 to 55.5 ps
+  (probe in that run's record, section 7). Flat timing, which uses the
+  slices' netlists, gives boundary hold of at least 40.5 ps at FF. Writing
+  the views without the load changes the top's inputs and is left for
+  after release.
 - Flat timing's table of slice budgets shows output hold budgets of 0 ps
   that the top does not give (the top's capturing registers need up to
   53 ps after a copy's reference edge; flat hold through those pins is
@@ -182,7 +183,7 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: model tests, four-state check, both benches, the decode rate, both placements with their checks, early sign-off |
-| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each, the project's own checks and the hand-off views (about 3 h 27 min of stages on 15 cores in run `clean_rebuild_2`) |
+| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each, the project's own checks and the hand-off views (4 h 9 min on 15 cores in run `clean_rebuild_4`) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
 | `make views-slice` | the final slice's LEF and Liberty (SS, TT, FF, one session each), which the top's ECO, finish and sign-off read |
