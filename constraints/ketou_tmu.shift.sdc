@@ -117,7 +117,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Thermal sensor
 # ----------------------------------------------------------------------------
 
-# ALARM has no arc in the sensor's view and enters clk through a synchronizer,
-# so its wire to the first stage is bounded without hold.
+# ALARM has no arc in the sensor's view. It enters clk through a synchronizer,
+# so its wire to the first stage is bounded to one core period without hold.
+# OpenSTA warns that the pin is no valid startpoint, yet it starts the bounded
+# path there, as the reports show. An input delay on the pin, which would end
+# the warning, is refused by sign-off because it stands in for the pin's fanin.
 set_max_delay 943 -ignore_clock_latency -from [get_pins u_sensor/ALARM]
 set_false_path -hold -from [get_pins u_sensor/ALARM]

@@ -44,12 +44,13 @@ set_case_analysis 0 [get_ports test_mode]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_load 5.0 [all_outputs]
-
-# Timing views are written with the variable slice_views set, because a
-# driving cell on the clock port would add its delay to every arc of the view.
+# Timing views are written with the variable slice_views set. A driving cell
+# on the clock port would add its delay to every arc of the view, and a load
+# on the outputs would slow each output arc by about 7 ps at FF, so the top
+# would read hold out of the slice too good.
 if {![info exists ::slice_views] || !$::slice_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 5.0 [all_outputs]
 }
 
 # ----------------------------------------------------------------------------
@@ -65,6 +66,16 @@ set outside [at_mean_arrival clk]
 
 set input_max    [expr {0.60 * $period}]
 set output_max   [expr {0.55 * $period}]
+
+# The top's registers that capture the data outputs are clocked up to 53 ps
+# after a copy's reference edge at SS (run clean_rebuild_4), so those outputs
+# must hold until 60 ps after it.
+set output_min   -60
+
+# Each chain's tail drives a top scan port through the top's output buffer,
+# and that port keeps half the period, so the top needs up to 526 ps after
+# scan_out at SS.
+set scan_max     [expr {0.60 * $period}]
 
 set lookup_in    [get_ports {lk_*}]
 set fill_in      [get_ports {fl_*}]
@@ -88,16 +99,16 @@ set_input_delay  {*}$outside -min 0           $control_in
 
 # lookup result
 set_output_delay {*}$outside -max $output_max $result_out
-set_output_delay {*}$outside -min 0           $result_out
+set_output_delay {*}$outside -min $output_min $result_out
 
 # quad
 set_output_delay {*}$outside -max $output_max $quad_out
-set_output_delay {*}$outside -min 0           $quad_out
+set_output_delay {*}$outside -min $output_min $quad_out
 
 # fill status
 set_output_delay {*}$outside -max $output_max $status_out
-set_output_delay {*}$outside -min 0           $status_out
+set_output_delay {*}$outside -min $output_min $status_out
 
 # scan data out
-set_output_delay {*}$outside -max $output_max $scan_out
+set_output_delay {*}$outside -max $scan_max   $scan_out
 set_output_delay {*}$outside -min 0           $scan_out

@@ -44,10 +44,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_load 5.0 [all_outputs]
-
 if {![info exists ::slice_views] || !$::slice_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 5.0 [all_outputs]
 }
 
 # ----------------------------------------------------------------------------
@@ -59,10 +58,19 @@ set outside [at_mean_arrival clk]
 
 set port_max     [expr {0.50 * $period}]
 
-set data_in      [get_ports {lk_* fl_* rst_n scan_in[*]}]
-set data_out     [all_outputs]
+# The data outputs hold as in func mode. A chain's tail drives a top scan
+# port that keeps half the period itself, so scan_out leaves the top 2% more
+# for its output buffer and wire.
+set output_min   -60
+set scan_max     [expr {0.52 * $period}]
 
-set_input_delay  {*}$outside -max $port_max $data_in
-set_input_delay  {*}$outside -min 0         $data_in
-set_output_delay {*}$outside -max $port_max $data_out
-set_output_delay {*}$outside -min 0         $data_out
+set data_in      [get_ports {lk_* fl_* rst_n scan_in[*]}]
+set data_out     [get_ports {lr_* qd_* fs_*}]
+set scan_out     [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$outside -max $port_max   $data_in
+set_input_delay  {*}$outside -min 0           $data_in
+set_output_delay {*}$outside -max $port_max   $data_out
+set_output_delay {*}$outside -min $output_min $data_out
+set_output_delay {*}$outside -max $scan_max   $scan_out
+set_output_delay {*}$outside -min 0           $scan_out

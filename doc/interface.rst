@@ -394,8 +394,31 @@ fill done                 ``fs_done`` with ``fs_err``. A lookup sampled after th
 flush                     ``fl_flush`` is sent only while the slice is idle.
 ========================  ======================================================
 
-The slice's port budgets follow from these registered boundaries. In func
-mode the input delay is at most 60% and the output delay at most 55% of the
-``clk`` period, with a minimum of 0, which leaves the slice 40% and 45% of the
-period for its side of each boundary path. In shift mode both are 50%. The
-slice's sign-off configuration holds these budgets.
+The slice's port budgets follow from these registered boundaries and are
+given below as the delay outside the slice, counted from the clock edge at
+the slice's reference register. The slice keeps the rest of the period for
+its side of each boundary path.
+
+=========================  ======  ===========  ===========  ===========
+Ports                      Mode    Max          Min          Slice keeps
+=========================  ======  ===========  ===========  ===========
+every input                func    60%          0            40%
+``lr_*``, ``qd_*``,        func    55%          -60 ps       45%
+``fs_*``
+``scan_out``               func    60%          0            40%
+every input                shift   50%          0            50%
+``lr_*``, ``qd_*``,        shift   50%          -60 ps       50%
+``fs_*``
+``scan_out``               shift   52%          0            48%
+=========================  ======  ===========  ===========  ===========
+
+The minimum of the data outputs comes from the top's capturing registers,
+which are clocked later than a copy's reference register and need the data
+held up to 53.3 ps after its edge at SS (run ``clean_rebuild_4``). The
+slice must therefore hold those outputs until 60 ps after the edge. Each
+chain's tail leaves ``u_slice3`` straight for a top scan port, through the
+top's output buffer, and that port keeps half the period of its own. The
+top needed up to 526.4 ps after ``scan_out`` in func mode and 5,055.4 ps in
+shift mode at SS, so ``scan_out`` leaves it 60% and 52%. The slice's sign-off
+configuration holds these budgets, and flat timing holds each copy to them
+in context.

@@ -478,10 +478,11 @@ foreach copy $copies {
 # Slice budgets at each copy
 # ----------------------------------------------------------------------------
 
-# The budgets are compared here, not judged. The slice's own sign-off times
-# the slice against them, and the top's own sign-off times these paths
-# through the slice's views. A miss is printed as a finding, and the checks
-# above still decide the result.
+# The slice's own sign-off times the slice against its budgets, and the
+# top's sign-off times these paths through the slice's views. Here each copy
+# is held to the budgets in context, and a pin outside them fails the run.
+# An output's min figure is the external delay that the top gives, so a
+# value below the SDC's -min is a miss, as for an input.
 #
 # Input arrival is read at the copy's own loads on the pin's net, and output
 # required time at the copy's own driver. As with OpenSTA's reference pins,
@@ -600,7 +601,7 @@ foreach copy $copies {
             set time [expr {$side eq "max" ? $arrival - $reference_late : $arrival - $reference_early}]
           } elseif {$direction eq "output" && $required ne ""} {
             set time [expr {$side eq "max" ? $slice_period + $reference_late - $setup_uncertainty - $required \
-                                           : $required - $reference_early - $hold_uncertainty}]
+                                           : $reference_early + $hold_uncertainty - $required}]
           } else {
             continue
           }
@@ -609,9 +610,9 @@ foreach copy $copies {
             set counted 1
           }
 
-          # Input min is the one side where the smaller value is the worse
+          # On the min side the smaller value is the worse
           set current [dict get $seen $side]
-          set sign [expr {$direction eq "input" && $side eq "min" ? -1 : 1}]
+          set sign [expr {$side eq "min" ? -1 : 1}]
           if {$current eq "" || $sign * ($time - [lindex $current 0]) > 0} {
             dict set seen $side [list $time $pin]
           }
@@ -628,7 +629,7 @@ foreach copy $copies {
         lappend margins ""
         continue
       }
-      if {$direction eq "input" && $side eq "min"} {
+      if {$side eq "min"} {
         set margin [expr {$time - $budget}]
       } else {
         set margin [expr {$budget - $time}]
@@ -640,6 +641,7 @@ foreach copy $copies {
       # The flat slack through the pin tells a budget miss from a timing one
       if {$margin < 0} {
         incr misses
+        set failed 1
         set path [lindex [find_timing_paths -path_delay $side -through $pin] 0]
         set slack none
         if {$path ne ""} { set slack [format %+.1f [expr {[$path slack] * 1e12}]] }

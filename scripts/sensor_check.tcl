@@ -122,6 +122,31 @@ if {$part eq "timing"} {
     }
   }
 
+  # --------------------------------------------------------------------------
+  # Timing: ALARM to its synchronizer
+  # --------------------------------------------------------------------------
+
+  # The pin has no arc in the sensor's view, so only the SDC's max delay
+  # from it starts the path. Its hold is false.
+  set ends [find_timing_paths -from [get_pins u_sensor/ALARM] -path_delay max -group_path_count 10 -endpoint_path_count 1]
+  set bounded [lmap end $ends { if {[$end is_path_delay]} { set end } else continue }]
+  set targets [lsort -unique [lmap end $ends { get_full_name [$end pin] }]]
+  if {[llength $targets] != 1 || [llength $bounded] != [llength $ends]} {
+    puts "SENSOR $corner ALARM      max   ends at [llength $targets] pins, [llength $bounded] of [llength $ends] paths under a max delay, expected one pin: [judge 0]"
+  } else {
+    set end [lindex $bounded 0]
+    foreach other $bounded { if {[$other slack] < [$end slack]} { set end $other } }
+    set slack [expr {[$end slack] * 1e12}]
+    set to [get_full_name [$end pin]]
+    foreach path_pin [[$end path] pins] {
+      if {[$path_pin is_driver]} { dict set path_drivers [get_full_name $path_pin] 1 }
+    }
+    set synchronized [string match {u_sensor_interface.u_alarm_sync.stage1*} $to]
+    puts [format "SENSOR %s %-10s %-5s slack %7.1f ps, limit 0: %s (u_sensor/ALARM to %s under its max delay)" \
+      $corner ALARM max $slack [judge [expr {$slack >= 0 && $synchronized}]] $to]
+    report_checks -from [get_pins u_sensor/ALARM] -path_delay max -format full -fields {cap slew}
+  }
+
   # Every net on the reported paths must carry sign-off's parasitics.
   set missing [lmap pin [dict keys $path_drivers] { if {[dict exists $unannotated $pin]} { set pin } else continue }]
   puts [format "SENSOR %s parasitics: %d of %d drivers on these paths unannotated, limit 0: %s%s" \

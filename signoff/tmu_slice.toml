@@ -48,6 +48,29 @@ modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The data outputs hold until 60 ps after the reference edge, for the top's
+# capturing registers, and each chain's tail leaves the top its port's half
+# period and the top's output buffer and wire.
+[[timing.port]]
+name       = ["lr_*", "qd_*", "fs_*"]
+modes      = ["func"]
+output_pct = [-6.3, 55.0]
+
+[[timing.port]]
+name       = ["lr_*", "qd_*", "fs_*"]
+modes      = ["shift"]
+output_pct = [-0.5, 50.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["shift"]
+output_pct = [0.0, 52.0]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"

@@ -18,7 +18,10 @@ proc gate_fail {message} {
 # ----------------------------------------------------------------------------
 
 # Reads the SDC again and fails on any object that it names and that does
-# not exist, since OpenSTA only warns about those.
+# not exist, since OpenSTA only warns about those. OpenSTA also only warns
+# about an exception from or to a pin that is no register, port or clock
+# pin. It still starts or ends the exception's paths there, so such a pin
+# fails only where no constrained path starts or ends at it.
 proc gate_read_sdc {sdc} {
   sta::redirect_string_begin
   set status [catch {read_sdc $sdc} message]
@@ -26,9 +29,21 @@ proc gate_read_sdc {sdc} {
   if {$status} {
     gate_fail "constraints: $sdc does not read: $message"
   }
+  set inner {}
   foreach line [split $text "\n"] {
-    if {[regexp {not found|matches no|No such} $line]} {
+    if {[regexp {'([^']+)' is not a valid (start ?point|end ?point)} $line -> name kind]} {
+      dict set inner $name [expr {[string match start* $kind] ? "-from" : "-to"}]
+    } elseif {[regexp {not found|matches no|No such|is not a valid} $line]} {
       gate_fail "constraints: $line"
+    }
+  }
+  dict for {name side} $inner {
+    set pin [get_pins -quiet $name]
+    set paths [expr {[llength $pin] ? [find_timing_paths $side $pin -path_delay min_max] : {}}]
+    if {![llength $paths]} {
+      gate_fail "constraints: an exception [expr {$side eq "-from" ? "from" : "to"}] $name times no path"
+    } else {
+      puts "GATE constraints: exception [expr {$side eq "-from" ? "from" : "to"}] inner pin $name times [llength $paths] paths"
     }
   }
 }
