@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check signoff model-test four-state scan-shift flat-timing decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test four-state scan-shift flat-timing slice-views-check decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -44,6 +44,11 @@ clock-tree:
 
 flat-timing:
 	bash scripts/flat_timing.sh
+
+# The slice's views and min views in a register wrapper against the slice's
+# own routed timing, from its whole sign-off run
+slice-views-check:
+	bash scripts/check_slice_views.sh build/tmu_slice/views build/signoff/tmu_slice build/slice_views_check
 
 # Thermal sensor timing, keep-out and rail, from the final top and its
 # whole sign-off run
@@ -131,7 +136,7 @@ signoff:
 	signoff run signoff/ketou_tmu.toml -j 8
 	$(MAKE) --no-print-directory -f flow/slice.mk check-slice
 	$(MAKE) --no-print-directory -f flow/top.mk check-top
-	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing sensor-check
+	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing sensor-check slice-views-check
 	$(MAKE) --no-print-directory -j 2 handoff
 
 .PHONY: final-slice-views signoff-slice

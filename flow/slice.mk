@@ -164,16 +164,19 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 
 # Each corner is written in a session of its own, since with several corners
-# loaded the fast view takes the slow corner's clock-to-output delays.
+# loaded the fast view takes the slow corner's clock-to-output delays. The
+# session writes the corner's min view too. Its stem is the shorter match
+# for a name ending in _min.lib, so make takes the corner from it and not
+# from the max view's pattern.
 SLICE_CORNERS := SS TT FF
 
-views-slice: $(SLICE_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEW_DIR)/tmu_slice_$(corner).lib)
+views-slice: $(SLICE_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEW_DIR)/tmu_slice_$(corner).lib $(SLICE_VIEW_DIR)/tmu_slice_$(corner)_min.lib)
 
 $(SLICE_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/final.odb flow/slice/abstract.tcl
 	mkdir -p $(SLICE_VIEW_DIR)
 	env SLICE_VIEW_DIR=$(abspath $(SLICE_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_abstract.log flow/slice/abstract.tcl
 
-$(SLICE_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
+$(SLICE_VIEW_DIR)/tmu_slice_%.lib $(SLICE_VIEW_DIR)/tmu_slice_%_min.lib: $(SLICE_BUILD)/final.odb flow/slice/timing_model.tcl flow/common/min_view.tcl constraints/tmu_slice.func.sdc
 	mkdir -p $(SLICE_VIEW_DIR)
 	env SLICE_CORNER=$* SLICE_VIEW_DIR=$(abspath $(SLICE_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_timing_model_$*.log flow/slice/timing_model.tcl
 
@@ -186,13 +189,13 @@ SLICE_ROUTED_VIEW_DIR := $(SLICE_BUILD)/views_routed
 
 .PHONY: views-slice-routed
 
-views-slice-routed: $(SLICE_ROUTED_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ROUTED_VIEW_DIR)/tmu_slice_$(corner).lib)
+views-slice-routed: $(SLICE_ROUTED_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ROUTED_VIEW_DIR)/tmu_slice_$(corner).lib $(SLICE_ROUTED_VIEW_DIR)/tmu_slice_$(corner)_min.lib)
 
 $(SLICE_ROUTED_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/5_route.odb flow/slice/abstract.tcl
 	mkdir -p $(SLICE_ROUTED_VIEW_DIR)
 	env SLICE_VIEW_STAGE=routed SLICE_VIEW_DIR=$(abspath $(SLICE_ROUTED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_abstract_routed.log flow/slice/abstract.tcl
 
-$(SLICE_ROUTED_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/5_route.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
+$(SLICE_ROUTED_VIEW_DIR)/tmu_slice_%.lib $(SLICE_ROUTED_VIEW_DIR)/tmu_slice_%_min.lib: $(SLICE_BUILD)/5_route.odb flow/slice/timing_model.tcl flow/common/min_view.tcl constraints/tmu_slice.func.sdc
 	mkdir -p $(SLICE_ROUTED_VIEW_DIR)
 	env SLICE_VIEW_STAGE=routed SLICE_CORNER=$* SLICE_VIEW_DIR=$(abspath $(SLICE_ROUTED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_timing_model_routed_$*.log flow/slice/timing_model.tcl
 
@@ -202,13 +205,13 @@ SLICE_PLACED_VIEW_DIR := $(SLICE_BUILD)/views_placed
 
 .PHONY: views-slice-placed
 
-views-slice-placed: $(SLICE_PLACED_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_PLACED_VIEW_DIR)/tmu_slice_$(corner).lib)
+views-slice-placed: $(SLICE_PLACED_VIEW_DIR)/tmu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_PLACED_VIEW_DIR)/tmu_slice_$(corner).lib $(SLICE_PLACED_VIEW_DIR)/tmu_slice_$(corner)_min.lib)
 
 $(SLICE_PLACED_VIEW_DIR)/tmu_slice.lef: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/abstract.tcl
 	mkdir -p $(SLICE_PLACED_VIEW_DIR)
 	env SLICE_VIEW_STAGE=placed SLICE_VIEW_DIR=$(abspath $(SLICE_PLACED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_abstract_placed.log flow/slice/abstract.tcl
 
-$(SLICE_PLACED_VIEW_DIR)/tmu_slice_%.lib: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/timing_model.tcl constraints/tmu_slice.func.sdc
+$(SLICE_PLACED_VIEW_DIR)/tmu_slice_%.lib $(SLICE_PLACED_VIEW_DIR)/tmu_slice_%_min.lib: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/timing_model.tcl flow/common/min_view.tcl constraints/tmu_slice.func.sdc
 	mkdir -p $(SLICE_PLACED_VIEW_DIR)
 	env SLICE_VIEW_STAGE=placed SLICE_CORNER=$* SLICE_VIEW_DIR=$(abspath $(SLICE_PLACED_VIEW_DIR)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/4_timing_model_placed_$*.log flow/slice/timing_model.tcl
 

@@ -106,9 +106,11 @@ TOP_LATE_COMMON := $(TOP_DIR)/flow/top/corners.tcl $(TOP_DIR)/constraints/ketou_
                    $(wildcard $(TOP_DIR)/flow/common/*.tcl)
 TOP_LATE := $(TOP_LATE_COMMON) \
             $(wildcard $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_FF.lib \
+                       $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS_min.lib $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_FF_min.lib \
                        $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_SS.arrival $(TOP_SLICE_EARLY_VIEWS)/tmu_slice_FF.arrival)
 TOP_LATE_FINAL := $(TOP_LATE_COMMON) \
-            $(wildcard $(TOP_SLICE_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_VIEWS)/tmu_slice_FF.lib)
+            $(wildcard $(TOP_SLICE_VIEWS)/tmu_slice_SS.lib $(TOP_SLICE_VIEWS)/tmu_slice_FF.lib \
+                       $(TOP_SLICE_VIEWS)/tmu_slice_SS_min.lib $(TOP_SLICE_VIEWS)/tmu_slice_FF_min.lib)
 
 .PHONY: cts-top route-top final-top final-picture-top
 

@@ -17,14 +17,17 @@ source $kit_dir/liberty_suppressions.tcl
 # ----------------------------------------------------------------------------
 
 # Setup and hold are repaired with both corners loaded. The SRAMs' single
-# typical view serves both.
+# typical view serves both. The slice's min view carries its earliest
+# clock-to-output delays, which its max view leaves out, and it must be read
+# after any plain read of the slice, which would replace it.
 set top_corners {SS FF}
 define_corners {*}$top_corners
 foreach corner $top_corners {
   foreach file [kit_liberty_files $corner] {
     read_liberty -corner $corner $file
   }
-  read_liberty -corner $corner $slice_views/tmu_slice_$corner.lib
+  read_liberty -corner $corner -max $slice_views/tmu_slice_$corner.lib
+  read_liberty -corner $corner -min $slice_views/tmu_slice_${corner}_min.lib
   read_liberty -corner $corner $sensor_views/thermal_sensor_[string tolower $corner].lib
 }
 
