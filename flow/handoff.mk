@@ -57,7 +57,8 @@ endef
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DEST)/, \
   ketou_tmu.gds ketou_tmu.lef \
-  $(foreach model,$(HANDOFF_MODELS),ketou_tmu_$(model).lib) \
+  $(foreach model,$(HANDOFF_MODELS),ketou_tmu_$(model).lib ketou_tmu_$(model)_min.lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),tmu_slice_$(corner).lib tmu_slice_$(corner)_min.lib) \
   ketou_tmu.v tmu_slice.v \
   $(foreach corner,$(HANDOFF_CORNERS),ketou_tmu_$(corner).spef tmu_slice_$(corner).spef) \
   ketou_tmu.func.sdc ketou_tmu.shift.sdc \
@@ -109,22 +110,30 @@ $(HANDOFF_DEST)/ketou_tmu_%.view.sdc: $(HANDOFF_DIR)/constraints/ketou_tmu.%.sdc
 	$(call handoff_step,python3 $(HANDOFF_SCRIPTS)/view_sdc.py $< $@)
 
 # One session a mode and corner, since with several corners loaded the fast
-# view takes the slow corner's delays.
+# view takes the slow corner's delays. The session writes the max view and
+# its min view together.
 HANDOFF_MODEL_INPUTS := $(HANDOFF_DEST)/ketou_tmu_func.view.sdc $(HANDOFF_DEST)/ketou_tmu_shift.view.sdc \
                         $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
-                        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/tmu_slice_$(corner).lib) \
+                        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/tmu_slice_$(corner).lib \
+                                                            $(HANDOFF_SLICE)/views/tmu_slice_$(corner)_min.lib) \
                         $(wildcard $(HANDOFF_DIR)/views/thermal_sensor_*.lib) \
-                        $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_DIR)/flow/common/kit.tcl
+                        $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_DIR)/flow/common/kit.tcl \
+                        $(HANDOFF_DIR)/flow/common/min_view.tcl
 
 HANDOFF_MODEL = env PROJECT_ROOT=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
                 HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_TOP_BUILD=$(HANDOFF_TOP) \
                 HANDOFF_SLICE_BUILD=$(HANDOFF_SLICE) HANDOFF_OUT=$(HANDOFF_DEST) HANDOFF_WORK=$(HANDOFF_WORK)/$* \
                 $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing_model.tcl
 
-$(HANDOFF_DEST)/ketou_tmu_%.lib: $(HANDOFF_MODEL_INPUTS)
+# The _min pattern comes first, so that a min view's stem is the model's
+# name (func_SS) and not func_SS_min. Both views share one command record.
+HANDOFF_MODEL_PAIR = ketou_tmu_$*.lib ketou_tmu_$*_min.lib
+
+$(HANDOFF_DEST)/ketou_tmu_%_min.lib $(HANDOFF_DEST)/ketou_tmu_%.lib: $(HANDOFF_MODEL_INPUTS)
 	$(handoff_start)
 	@mkdir -p $(HANDOFF_WORK)/$*
 	$(call handoff_logged,$(HANDOFF_MODEL),$(HANDOFF_WORK)/ketou_tmu_$*.log)
+	@cp $(HANDOFF_COMMANDS)/$(@F).cmd $(HANDOFF_COMMANDS)/$(filter-out $(@F),$(HANDOFF_MODEL_PAIR)).cmd
 
 # ----------------------------------------------------------------------------
 # Netlists, parasitics and constraints
@@ -149,6 +158,16 @@ $(HANDOFF_DEST)/tmu_slice_%.spef: $(HANDOFF_SIGNOFF_DIR)/tmu_slice/parasitics/%.
 	$(call handoff_step,cp $< $@)
 
 $(HANDOFF_DEST)/ketou_tmu.%.sdc: $(HANDOFF_DIR)/constraints/ketou_tmu.%.sdc
+	$(handoff_start)
+	$(call handoff_step,cp $< $@)
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+
+# The top's netlist holds the slices as cells, so it is timed from the
+# hand-off files with these views, max and min at each corner.
+$(HANDOFF_DEST)/tmu_slice_%.lib: $(HANDOFF_SLICE)/views/tmu_slice_%.lib
 	$(handoff_start)
 	$(call handoff_step,cp $< $@)
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # timing_model.tcl
-# Liberty view of the routed top, one mode and corner
+# Max and min Liberty views of the routed top, one mode and corner
 # ============================================================================
 
 set root   $::env(PROJECT_ROOT)
@@ -9,9 +9,11 @@ set corner $::env(HANDOFF_CORNER)
 set top    $::env(HANDOFF_TOP_BUILD)
 set out    $::env(HANDOFF_OUT)
 set work   $::env(HANDOFF_WORK)
-set slice_lib $::env(HANDOFF_SLICE_BUILD)/views/tmu_slice_$corner.lib
+set slice_lib     $::env(HANDOFF_SLICE_BUILD)/views/tmu_slice_$corner.lib
+set slice_min_lib $::env(HANDOFF_SLICE_BUILD)/views/tmu_slice_${corner}_min.lib
 
 source $root/flow/common/kit.tcl
+source $root/flow/common/min_view.tcl
 
 # ----------------------------------------------------------------------------
 # Views
@@ -47,7 +49,12 @@ foreach file [kit_liberty_files $corner] {
     read_liberty $file
   }
 }
-read_liberty $slice_lib
+
+# The slice's max view holds its latest arcs alone, so its min view is read
+# beside it. Otherwise the earliest arrivals through the slices would be
+# their latest ones.
+read_liberty -max $slice_lib
+read_liberty -min $slice_min_lib
 read_liberty $root/views/thermal_sensor_[string tolower $corner].lib
 
 # ----------------------------------------------------------------------------
@@ -75,7 +82,8 @@ foreach clock {clk pclk} {
 # Model
 # ----------------------------------------------------------------------------
 
-set model $work/ketou_tmu_${mode}_$corner.lib
+set model     $work/ketou_tmu_${mode}_$corner.lib
+set min_model $work/ketou_tmu_${mode}_${corner}_min.lib
 write_timing_model -library_name ketou_tmu_${mode}_[string tolower $corner] -cell_name ketou_tmu $model
 
 # ----------------------------------------------------------------------------
@@ -86,9 +94,10 @@ write_timing_model -library_name ketou_tmu_${mode}_[string tolower $corner] -cel
 # own tree behind it. At SS its min_clock_tree_path for clk read 141.4 ps,
 # the arrival at u_slice1/clk, where the slices' registers see the clock
 # 216 ps later, and at FF its max fall path read 101.0 ps for 315.1 ps (run
-# clean_rebuild_1). The paths are found again here, with the slice view's
-# tree added at each slice pin, and written into the model. Derates are set
-# aside first, as the writer does.
+# clean_rebuild_1). The paths are found again here, with the slice's own
+# tree added at each slice pin (the earliest from its min view, the latest
+# from its max view), and written into both views. Derates are set aside
+# first, as the writer does.
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 sta::worst_slack_cmd max
@@ -128,7 +137,9 @@ proc edge_arrival {pin clock edge side} {
   return [expr {1e12 * [tcl::mathfunc::$side {*}$times]}]
 }
 
-set slice_tree [clock_tree_values $slice_lib clk]
+set slice_tree [dict create \
+  min [dict get [clock_tree_values $slice_min_lib clk] min] \
+  max [dict get [clock_tree_values $slice_lib clk] max]]
 
 proc clock_tree_paths {clock} {
   global slice_tree
@@ -152,43 +163,75 @@ proc clock_tree_paths {clock} {
   return $found
 }
 
-set channel [open $model]
-set text [read $channel]
-close $channel
+set tree_paths {}
+foreach clock {clk pclk} { dict set tree_paths $clock [clock_tree_paths $clock] }
 
-foreach clock {clk pclk} {
-  set written [clock_tree_values $model $clock]
-  set found [clock_tree_paths $clock]
-  set start [string first "pin(\"$clock\") \{" $text]
-  foreach side {min max} {
-    foreach edge {rise fall} {
-      set before [dict get $written $side $edge]
-      set after  [dict get $found $side $edge]
-      puts [format "timing_model: %s %s %s clock tree path %.2f ps, written %.2f ps" $clock $side $edge $after $before]
-      # Away from the slices both must agree, or the search above is wrong.
-      if {$clock eq "pclk" && abs($after - $before) > 0.5} {
-        error "timing_model: pclk $side $edge clock tree path $after ps against the writer's $before ps"
-      }
-    }
-    set at [string first "timing_type : ${side}_clock_tree_path;" $text $start]
-    foreach edge {rise fall} {
-      set at    [string first "cell_$edge\(scalar\)" $text $at]
-      set first [expr {[string first "values(\"" $text $at] + 8}]
-      set last  [expr {[string first "\")" $text $first] - 1}]
-      set text  [string replace $text $first $last [format %.5f [dict get $found $side $edge]]]
-    }
-  }
-}
+# ----------------------------------------------------------------------------
+# Min view
+# ----------------------------------------------------------------------------
+
+# The writer keeps the latest delay of each arc, which made output hold read
+# up to 181 ps too good at SS (release 1.0). The earliest delays go into a
+# min view of the same arcs, read with read_liberty -min beside the model.
+# write_min_view leaves the session on the lumped-capacitance calculator
+# with loads on the outputs, so it runs after the clock tree paths are found.
+write_min_view $model $min_model
+
+# ----------------------------------------------------------------------------
+# Finished views
+# ----------------------------------------------------------------------------
 
 # Liberty has no attribute for the reference that the port budgets count
-# from, so it is given in the library's comment.
+# from, so it is given in the library's comment, after the min view's own.
 set comment [format "clk insertion delay %.1f ps, pclk insertion delay %.1f ps: mean clock arrival at the registers, from which the port budgets count" \
   [dict get $insertion clk] [dict get $insertion pclk]]
-if {![regsub {comment\s*: "";} $text "comment                        : \"$comment\";" text]} {
-  error "timing_model: no comment attribute in $model"
+
+# Both views take the same clock tree paths and comment.
+proc finish_view {written_view final_view} {
+  global tree_paths comment
+  set channel [open $written_view]
+  set text [read $channel]
+  close $channel
+
+  foreach clock {clk pclk} {
+    set written [clock_tree_values $written_view $clock]
+    set found [dict get $tree_paths $clock]
+    set start [string first "pin(\"$clock\") \{" $text]
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        set before [dict get $written $side $edge]
+        set after  [dict get $found $side $edge]
+        puts [format "timing_model: %s %s %s %s clock tree path %.2f ps, written %.2f ps" \
+          [file tail $final_view] $clock $side $edge $after $before]
+        # Away from the slices both must agree, or the search above is wrong.
+        if {$clock eq "pclk" && abs($after - $before) > 0.5} {
+          error "timing_model: pclk $side $edge clock tree path $after ps against $before ps in $written_view"
+        }
+      }
+      set at [string first "timing_type : ${side}_clock_tree_path;" $text $start]
+      foreach edge {rise fall} {
+        set at    [string first "cell_$edge\(scalar\)" $text $at]
+        set first [expr {[string first "values(\"" $text $at] + 8}]
+        set last  [expr {[string first "\")" $text $first] - 1}]
+        set text  [string replace $text $first $last [format %.5f [dict get $found $side $edge]]]
+      }
+    }
+  }
+
+  if {![regexp {\n\s*comment\s*: "([^"]*)";} $text whole written_comment]} {
+    error "timing_model: no comment attribute in $written_view"
+  }
+  set full_comment [expr {$written_comment eq "" ? $comment : "$written_comment. $comment"}]
+  set at [string first $whole $text]
+  set text [string replace $text $at [expr {$at + [string length $whole] - 1}] \
+    "\n  comment                        : \"$full_comment\";"]
+
+  set channel [open $final_view w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "timing_model: $final_view written"
 }
 
-set channel [open $out/ketou_tmu_${mode}_$corner.lib w]
-puts -nonewline $channel $text
-close $channel
-puts "timing_model: $out/ketou_tmu_${mode}_$corner.lib written"
+# The max view goes last, since make takes it for the pair.
+finish_view $min_model $out/ketou_tmu_${mode}_${corner}_min.lib
+finish_view $model     $out/ketou_tmu_${mode}_$corner.lib
