@@ -61,7 +61,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DEST)/, \
   $(foreach corner,$(HANDOFF_CORNERS),tmu_slice_$(corner).lib tmu_slice_$(corner)_min.lib) \
   ketou_tmu.v tmu_slice.v \
   $(foreach corner,$(HANDOFF_CORNERS),ketou_tmu_$(corner).spef tmu_slice_$(corner).spef) \
-  ketou_tmu.func.sdc ketou_tmu.shift.sdc \
+  $(foreach model,$(HANDOFF_MODELS),ketou_tmu_$(model).sdc) \
   thermal_sensor.lef thermal_sensor_ss.lib thermal_sensor_tt.lib thermal_sensor_ff.lib thermal_sensor_model.sv \
   tmu_slice_budgets.txt)
 
@@ -73,6 +73,7 @@ handoff: $(HANDOFF_FILES)
 	rm -f $(HANDOFF_DEST)/MANIFEST.txt
 	/usr/bin/time -f "check_views %e s" -a -o $(HANDOFF_WORK)/times.txt \
 	  bash $(HANDOFF_DIR)/scripts/check_views.sh $(HANDOFF_DEST) $(HANDOFF_SIGNOFF_DIR)
+	$(HANDOFF_SDC_CHECK)
 	python3 $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_DEST) $(HANDOFF_COMMANDS)
 
 # ----------------------------------------------------------------------------
@@ -157,10 +158,6 @@ $(HANDOFF_DEST)/tmu_slice_%.spef: $(HANDOFF_SIGNOFF_DIR)/tmu_slice/parasitics/%.
 	$(handoff_start)
 	$(call handoff_step,cp $< $@)
 
-$(HANDOFF_DEST)/ketou_tmu.%.sdc: $(HANDOFF_DIR)/constraints/ketou_tmu.%.sdc
-	$(handoff_start)
-	$(call handoff_step,cp $< $@)
-
 # ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
@@ -182,3 +179,5 @@ $(HANDOFF_DEST)/thermal_sensor%: $(HANDOFF_DIR)/views/thermal_sensor%
 $(HANDOFF_DEST)/tmu_slice_budgets.txt: $(wildcard $(HANDOFF_SIGNOFF_DIR)/tmu_slice/timing/*/*/effective.sdc) $(HANDOFF_SCRIPTS)/budgets.py
 	$(handoff_start)
 	$(call handoff_step,python3 $(HANDOFF_SCRIPTS)/budgets.py $(HANDOFF_SIGNOFF_DIR)/tmu_slice $@)
+
+include $(HANDOFF_DIR)/flow/handoff_sdc.mk
