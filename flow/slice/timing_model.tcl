@@ -39,6 +39,21 @@ puts [format "timing_model: %s mean clock arrival %.1f ps" $corner $arrival]
 set name tmu_slice_[string tolower $corner]
 write_timing_model -library_name $name -cell_name tmu_slice $::env(SLICE_VIEW_DIR)/tmu_slice_$corner.lib
 
+# The writer gives the input pins no slew limit, so the top left the long
+# fl_line nets at up to 507 ps of slew into a slice at SS (run
+# clean_rebuild_4). Every input takes the kit's limit of 320 ps, which the
+# top's repair and sign-off then hold.
+set view $::env(SLICE_VIEW_DIR)/tmu_slice_$corner.lib
+set channel [open $view]
+set text [read $channel]
+close $channel
+set count [regsub -all {(\n\s*pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 320.0000;" text]
+if {$count == 0} { error "timing_model: no input pin in $view" }
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "timing_model: max_transition 320 ps on $count input pins"
+
 # The mean clock arrival at the slice's registers, which its port budgets
 # count from, goes beside the view. The top balances the slice's clock pin
 # with it, so that the slices' registers and the top's own share one mean.
