@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check signoff model-test four-state scan-shift flat-timing slice-views-check decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test four-state scan-shift flat-timing slice-views-check slice-pin-slacks decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -49,6 +49,11 @@ flat-timing:
 # own routed timing, from its whole sign-off run
 slice-views-check:
 	bash scripts/check_slice_views.sh build/tmu_slice/views build/signoff/tmu_slice build/slice_views_check
+
+# The top's slack at the slice pins as sign-off times it, with the slice's
+# min views added, and flat, by copy and port group. A record, not a gate.
+slice-pin-slacks:
+	bash scripts/slice_pin_slacks.sh build/signoff/ketou_tmu build/signoff/tmu_slice build/tmu_slice/views build/slice_pin_slacks
 
 # Thermal sensor timing, keep-out and rail, from the final top and its
 # whole sign-off run
@@ -136,7 +141,7 @@ signoff:
 	signoff run signoff/ketou_tmu.toml -j 8
 	$(MAKE) --no-print-directory -f flow/slice.mk check-slice
 	$(MAKE) --no-print-directory -f flow/top.mk check-top
-	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing sensor-check slice-views-check
+	$(MAKE) --no-print-directory four-state scan-shift clock-tree flat-timing sensor-check slice-views-check slice-pin-slacks
 	$(MAKE) --no-print-directory -j 2 handoff
 
 .PHONY: final-slice-views signoff-slice
