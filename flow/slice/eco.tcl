@@ -258,8 +258,102 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
-# The router stopped with DRT-1231 on a pin that no change touched, whose
-# access the rerouted neighbours had taken (a flip-flop's SE pin in the first
+# The router stopped with DRT-1231 on pins that no change touched (a
+# flip-flop's SE pin in the first top round, an SI pin in the slice). The
+# cells beside every moved or added cell, within 1 um in x on the same or
+# the next rows, lose their nets' wires too, and so do the cells that an
+# earlier attempt of any round named in DRT-1231 (eco.no_access beside
+# ECO_OUT, one instance name a line).
+set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_eco_${round}_$index -net_name clknet_eco_${round}_$index
+  # insert_buffer appends a number to the names it is given, so the new
+  # net is found from the register's clock pin.
+  [$iterm getNet] setSigType CLOCK
+  puts [format "eco: %s still %.1f ps, own buffer on %s" [get_full_name $pin] [expr {1e12 * $slew}] [[$iterm getNet] getName]]
+  incr index
+}
+
+# The larger clock buffers move their branches earlier, which cost two luma
+# SRAM inputs their hold at FF in the first round of this ECO.
+repair_timing -setup -setup_margin $setup_margin -max_utilization 72
+repair_timing -hold -hold_margin $hold_margin -max_utilization 72
+detailed_placement
+check_placement -verbose
+foreach inst $sram_moved {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net that gained or lost a pin, or touches a cell that was added or
+# moved, loses its wires and is routed again.
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {![dict exists $connected $name] || [dict get $connected $name] ne $pins} {
+    dict set changed $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [placement_signature $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+# The router stopped with DRT-1231 on pins that no change touched (a flip-
+# flop's SE pin in the first top round, an SI pin in the slice). The cells
+# beside every moved or added cell, within 1 um in x on the same or the next
+# rows, lose their nets' wires too, and so do the cells that an earlier
+# attempt of any round named in DRT-1231 (eco.no_access beside ECO_OUT, one
+# instance name a line).
+set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_eco_${round}_$index -net_name clknet_eco_${round}_$index
+  # insert_buffer appends a number to the names it is given, so the new
+  # net is found from the register's clock pin.
+  [$iterm getNet] setSigType CLOCK
+  puts [format "eco: %s still %.1f ps, own buffer on %s" [get_full_name $pin] [expr {1e12 * $slew}] [[$iterm getNet] getName]]
+  incr index
+}
+
+# The larger clock buffers move their branches earlier, which cost two luma
+# SRAM inputs their hold at FF in the first round of this ECO.
+repair_timing -setup -setup_margin $setup_margin -max_utilization 72
+repair_timing -hold -hold_margin $hold_margin -max_utilization 72
+detailed_placement
+check_placement -verbose
+foreach inst $sram_moved {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net that gained or lost a pin, or touches a cell that was added or
+# moved, loses its wires and is routed again.
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {![dict exists $connected $name] || [dict get $connected $name] ne $pins} {
+    dict set changed $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [placement_signature $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+# The router stopped with DRT-1231 on pins that no change touched (a
+# flip-flop's SE pin in the first
 # top round, an SI pin in the slice). The cells beside every moved or added cell, within 1 um in x on
 # the same or the next rows, lose their nets' wires too, and so do the cells
 # that an earlier attempt of any round named in DRT-1231 (eco.no_access
@@ -310,6 +404,87 @@ dict for {name inst} $touched {
   }
 }
 puts "eco: [dict size $touched] cells moved, added or beside them"
+
+# A wire is cut where it crosses the edge of a router worker, which lies on a
+# GCell line. If a cut falls inside a flip-flop's M2 pin (D, SI or SE of
+# SDFHx1) and the pin's access points all lie beyond it, a worker of a later
+# session that ends on that line picks the pin up from the cut end, finds no
+# access point in its box and stops on DRT-1231. In release 1.0 this stopped
+# the slice at line_high[29]/D (cut at x 21.090 um) and the top at
+# entry_data[29]/SI (x 192.660 um), both untouched cells, so every kept net
+# with such a cut loses its wires and is routed again from its pins. Block
+# pins are left out: the top holds about 740 cuts at slice pins, none of
+# which the router has named.
+proc nets_cut_inside_pins {block} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "eco: the block has no GCell grid to find cut wires on"
+  }
+  set x_lines {}
+  foreach x [$grid getGridX] { dict set x_lines $x 1 }
+  set y_lines {}
+  foreach y [$grid getGridY] { dict set y_lines $y 1 }
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set cuts {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+          && ([dict exists $x_lines $x] || [dict exists $y_lines $y])} {
+        lappend cuts $layer $x $y
+      }
+    }
+    if {$cuts eq ""} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set box [$iterm getBBox]
+      lassign [$inst getLocation] inst_x inst_y
+      set orient [$inst getOrient]
+      foreach {layer x y} $cuts {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set master_x [expr {$x - $inst_x}]
+        set master_y [expr {$y - $inst_y}]
+        if {$orient in {MY R180}} { set master_x [expr {[$master getWidth] - $master_x}] }
+        if {$orient in {MX R180}} { set master_y [expr {[$master getHeight] - $master_y}] }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] ne $layer} continue
+            if {$master_x < [$shape xMin] || $master_x > [$shape xMax]
+                || $master_y < [$shape yMin] || $master_y > [$shape yMax]} continue
+            dict set found [$net getName] \
+              [list $net [$inst getName]/[[$iterm getMTerm] getName] $x $y]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set cut_nets [nets_cut_inside_pins $block]
+dict for {name entry} $cut_nets {
+  lassign $entry net pin x y
+  dict set changed $name $net
+  puts [format "eco: %s is cut at (%.3f, %.3f) um inside %s" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+}
+puts "eco: [dict size $cut_nets] kept nets cut inside their own pins"
+
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -184,12 +184,12 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
-# The router stopped with DRT-1231 on a pin that no change touched, whose
-# access the rerouted neighbours had taken (a flip-flop's SE pin in the first
-# top round). The cells beside every moved or added cell, within 1 um in x on
-# the same or the next rows, lose their nets' wires too, and so do the cells
-# that an earlier attempt of any round named in DRT-1231 (eco.no_access
-# beside ECO_OUT, one instance name a line).
+# The router stopped with DRT-1231 on pins that no change touched (a
+# flip-flop's SE pin in the first top round). The cells beside every moved
+# or added cell, within 1 um in x on the same or the next rows, lose their
+# nets' wires too, and so do the cells that an earlier attempt of any round
+# named in DRT-1231 (eco.no_access beside ECO_OUT, one instance name a
+# line).
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {4 * $dbu}]
 set bins {}
@@ -257,6 +257,87 @@ dict for {name inst} $touched {
   }
 }
 puts "eco: [dict size $touched] cells moved, added or beside them"
+
+# A wire is cut where it crosses the edge of a router worker, which lies on a
+# GCell line. If a cut falls inside a flip-flop's M2 pin (D, SI or SE of
+# SDFHx1) and the pin's access points all lie beyond it, a worker of a later
+# session that ends on that line picks the pin up from the cut end, finds no
+# access point in its box and stops on DRT-1231. In release 1.0 this stopped
+# the slice at line_high[29]/D (cut at x 21.090 um) and the top at
+# entry_data[29]/SI (x 192.660 um), both untouched cells, so every kept net
+# with such a cut loses its wires and is routed again from its pins. Block
+# pins are left out: the top holds about 740 cuts at slice pins, none of
+# which the router has named.
+proc nets_cut_inside_pins {block} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "eco: the block has no GCell grid to find cut wires on"
+  }
+  set x_lines {}
+  foreach x [$grid getGridX] { dict set x_lines $x 1 }
+  set y_lines {}
+  foreach y [$grid getGridY] { dict set y_lines $y 1 }
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set cuts {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+          && ([dict exists $x_lines $x] || [dict exists $y_lines $y])} {
+        lappend cuts $layer $x $y
+      }
+    }
+    if {$cuts eq ""} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set box [$iterm getBBox]
+      lassign [$inst getLocation] inst_x inst_y
+      set orient [$inst getOrient]
+      foreach {layer x y} $cuts {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set master_x [expr {$x - $inst_x}]
+        set master_y [expr {$y - $inst_y}]
+        if {$orient in {MY R180}} { set master_x [expr {[$master getWidth] - $master_x}] }
+        if {$orient in {MX R180}} { set master_y [expr {[$master getHeight] - $master_y}] }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] ne $layer} continue
+            if {$master_x < [$shape xMin] || $master_x > [$shape xMax]
+                || $master_y < [$shape yMin] || $master_y > [$shape yMax]} continue
+            dict set found [$net getName] \
+              [list $net [$inst getName]/[[$iterm getMTerm] getName] $x $y]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set cut_nets [nets_cut_inside_pins $block]
+dict for {name entry} $cut_nets {
+  lassign $entry net pin x y
+  dict set changed $name $net
+  puts [format "eco: %s is cut at (%.3f, %.3f) um inside %s" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+}
+puts "eco: [dict size $cut_nets] kept nets cut inside their own pins"
+
 # The last attempt of a round (ECO_REROUTE_ALL=1) frees every signal net's
 # wires, so that the router computes every pin's access again; the global
 # route then guides all of them.
