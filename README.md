@@ -24,6 +24,13 @@ those of `93cc4b7`; the commits between them change only documents. The
 figures in this file come from the runs that they name; the README's own
 text is as of the commit that last changed it.
 
+Release 1.1 is in preparation and not yet named. Its changes, listed under
+Status, make the hand-off views and the budgets between the levels hold
+against the layout; no RTL changes and no target or margin is relaxed.
+Its release build, `make signoff` from a clean checkout of one commit in
+one go, has not been run yet, so the targets table below is still release
+1.0's. Release 1.0 stays buildable from its commit.
+
 ![Final top](doc/images/ketou_tmu_final_top_route_8.png)
 
 The final top of run `clean_rebuild_4` (its picture is the same file,
@@ -76,6 +83,46 @@ runs pass on that build.
 Run `clean_rebuild_3`, the same command at `93cc4b7`, was lost with its
 machine after the slice's whole run had passed; its record says what it
 reached.
+
+Release 1.1, landed so far (each change with what it did on release 1.0's
+layout, before the rebuild):
+- Hand-off models as pairs: `ketou_tmu_MODE_CORNER.lib` with the latest
+  delays beside `ketou_tmu_MODE_CORNER_min.lib` with the earliest, for func
+  SS, TT, FF and shift SS, FF, loaded with `read_liberty -max` and `-min`
+  (`flow/common/min_view.tcl`, which checks its late side against the
+  writer's tables within 0.01 ps). A max view alone reads output hold up to
+  207 ps too good at SS. The view check now covers both modes and compares
+  output hold with the routed top's earliest arrival; release 1.0's models
+  fail it by 4.6 to 180.7 ps.
+- Hand-off SDC that reads without the sign-off tool, one file a mode and
+  corner, with the reference registers written in as pins, checked port by
+  port against sign-off's effective SDC within 0.002 ps (largest difference
+  0.0003 ps on release 1.0).
+- The slice's views are written without the output load, carry min views
+  that the top's late stages read with `-min`, and give every input the
+  kit's slew limit of 320 ps (289 of 1,544 slice input pins were above it
+  on release 1.0's top, up to 506.6 ps). A new check
+  (`scripts/check_slice_views.sh`, in `make signoff`) times them in a
+  register wrapper against the slice's own routed timing, within 2 ps; it
+  fails on release 1.0's views.
+- The slice's data outputs hold until 60 ps after the reference edge, and
+  `scan_out` leaves the top 60% (func) and 52% (shift), from what the top
+  needed (Interface Specification, section 10). Flat timing now fails on a
+  budget miss in context; on release 1.0's layout it fails with the old
+  budgets (10 misses at func SS) and passes with the new (worst margin
+  +6.7 ps).
+- The flow's gate fails on an exception at an inner pin that times no
+  path; the sensor check reports `u_sensor/ALARM` to its synchronizer
+  under its 943 ps bound (894.6 ps slack at SS, 917.5 ps at FF on release
+  1.0), and fails without the bound.
+- The ECO's DRT-1231 stops come from the router: a wire cut inside a
+  flip-flop's M2 pin at a router window's edge. The ECO now reroutes every
+  kept net with such a cut before its detailed route; the slice's round 2
+  then routed without the stop on release 1.0's database. The retry stays
+  as a fallback.
+- `scripts/slice_pin_slacks.sh` (in `make signoff`) tabulates the top's
+  slack at the slice pins by copy and port group as sign-off times it, with
+  the slice's min views, and flat.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
@@ -135,27 +182,26 @@ Open:
   `u_slice1`, and the slice's power now comes from the slice bench's run
   `seed=1`, at a higher activity than the slice sees in the unit's
   workload (56.72 against 52.57 mW).
-- The ECO's detailed routing stops once on DRT-1231 in each level's ECO
-  (`u_decoder.u_pointer.line_high[29]` in the slice's round 2,
-  `u_request_queue.g_entry[1].entry_data[29]` in the top's round 1), and
-  each retry costs 24 to 31 minutes of `make signoff` (run
-  `clean_rebuild_4`).
-- The slice's views are written from an SDC that keeps `set_load 5.0` on
-  its outputs. At FF this puts 6.8 to 7.5 ps more clock-to-output into
-  every output arc (mean 7.0 ps over 120 arcs), which the top counts
-  again through the load index. With views written without the load, the
-  top's sign-off slack check on the final top of run `clean_rebuild_4`
-  gives the same worst slack (+14.9 ps setup, +9.6 ps hold), and the worst
-  hold through the slices' outputs at FF falls from 62.1 to 55.5 ps
-  (probe in that run's record, section 7). Flat timing, which uses the
-  slices' netlists, gives boundary hold of at least 40.5 ps at FF. Writing
-  the views without the load changes the top's inputs and is left for
-  after release.
-- Flat timing's table of slice budgets shows output hold budgets of 0 ps
-  that the top does not give (the top's capturing registers need up to
-  53 ps after a copy's reference edge; flat hold through those pins is
-  +115 ps or more at SS) and chain 3's tail 7.7 ps past the slice's output
-  budget at SS; each level's own sign-off times its side of these paths.
+- Release 1.1's build, `make signoff` from a clean checkout of one commit
+  in one go, has not been run; the release runs, `runs/signoff.csv` and
+  the targets table are to be taken from it.
+- The ECO's detailed routing stopped once on DRT-1231 in each level's ECO
+  of run `clean_rebuild_4` (24 to 31 minutes each). The cause lies in the
+  router; the ECO's rerouting of cut nets avoids it in the slice's round 2
+  on release 1.0's database, and has not yet run in a whole build. The
+  retry stays.
+- Sign-off times the top with one Liberty view of the slice per corner,
+  the max view, so its hold through the slices' outputs leaves out the
+  slice's min view: 12 to 26 ps too good at SS on release 1.0. The top's
+  own flow, the hand-off models, flat timing and
+  `scripts/slice_pin_slacks.sh` read the min view.
+- Each input check of the slice's views is a single figure written with
+  ideal drive and without the 5% derates. On release 1.0 flat timing read
+  the slice's inputs with 27 to 91 ps less setup slack at SS than the
+  views (slews at the slice pins up to 507 ps, now limited to 320 ps);
+  flat setup stayed positive.
+- The hand-off SDC is Tcl, as OpenSTA reads it, and has no shift TT file,
+  as there is no shift TT model.
 - The header SRAM's clock pin is at 59.3 ps of slew at TT (the limit for a
   register is 60 ps); sign-off's check counts register pins only.
 - The slice's synthesis gives ABC no delay target: the slice's SDC states
@@ -186,14 +232,16 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | `make signoff` | rebuilds every level to GDS, runs the whole sign-off of each, the project's own checks and the hand-off views (4 h 9 min on 15 cores in run `clean_rebuild_4`) |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
-| `make views-slice` | the final slice's LEF and Liberty (SS, TT, FF, one session each), which the top's ECO, finish and sign-off read |
+| `make views-slice` | the final slice's LEF and Liberty max and min views (SS, TT, FF, one session each), which the top's ECO, finish and sign-off read |
 | `make views-slice-routed` | the same views of the routed slice before its ECO, which the top is synthesized, placed, clocked and routed with |
 | `make clock-tree` | skew, insertion delay and clock-pin slew of both routed levels at SS, TT and FF |
 | `make scan-shift` | shift simulation through every chain of both final netlists |
-| `make flat-timing` | flat timing of the top with all four slices, both modes, SS and FF, from the whole sign-off runs, with the port budgets' reference register chosen over the flat netlist and with the one that the top's sign-off chose |
+| `make flat-timing` | flat timing of the top with all four slices, both modes, SS and FF, from the whole sign-off runs, with the port budgets' reference register chosen over the flat netlist and with the one that the top's sign-off chose, and each copy's pins held to the slice's budgets |
+| `make slice-views-check` | the slice's views in a register wrapper against the slice's own routed timing |
+| `make slice-pin-slacks` | the top's slack at the slice pins by copy and port group, with the views and flat |
 | `make sensor-check` | the thermal sensor's port timing, keep-out and `VDD_SENSE` figures from the final top and its whole run |
 | `make decode-rate` | the decoder's cycles per tile at `DECODE_WIDTH` 16, 8 and 4 |
-| `make handoff` | the hand-off views into `build/handoff/` and their check in a register wrapper |
+| `make handoff` | the hand-off views into `build/handoff/`, the models' check in a register wrapper and the SDC's check against sign-off's |
 | `make picture-top` | the placed top's picture |
 | `make -f flow/slice.mk check-slice` | floorplan and scan targets of the placed slice |
 
