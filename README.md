@@ -29,7 +29,12 @@ Status, make the hand-off views and the budgets between the levels hold
 against the layout; no RTL changes and no target or margin is relaxed.
 Its release build, `make signoff` from a clean checkout of one commit in
 one go, has not been run yet, so the targets table below is still release
-1.0's. Release 1.0 stays buildable from its commit.
+1.0's. Release 1.0 stays buildable from its commit. Run `candidate_1`
+built the changes from a clean checkout: the slice signs off with the new
+budgets (`SIGNOFF PASS`, setup +5.2 ps at SS, hold +5.6 ps at FF) and its
+views pass their new check within 0.8 ps; the top was routed and stopped
+on the check of its ECO round 1 (setup -1.7 ps at SS behind a new hold
+buffer), for which the round's hold repair now keeps 20 ps of setup.
 
 ![Final top](doc/images/ketou_tmu_final_top_route_8.png)
 
@@ -184,12 +189,18 @@ Open:
   workload (56.72 against 52.57 mW).
 - Release 1.1's build, `make signoff` from a clean checkout of one commit
   in one go, has not been run; the release runs, `runs/signoff.csv` and
-  the targets table are to be taken from it.
+  the targets table are to be taken from it. In run `candidate_1` the
+  top's ECO round 1 stopped on its check (setup -1.7 ps at SS at
+  `u_fill_engine.request_read`, behind a hold buffer that the round placed
+  with 10 ps of setup kept in the estimate); the round now keeps 20 ps, and
+  no whole top run, flat timing or hand-off has run on release 1.1's
+  changes yet. The slice's clock-pin slew at TT rose from 44.0 to 53.0 ps
+  in that run (limit 60 ps), cause not traced.
 - The ECO's detailed routing stopped once on DRT-1231 in each level's ECO
   of run `clean_rebuild_4` (24 to 31 minutes each). The cause lies in the
-  router; the ECO's rerouting of cut nets avoids it in the slice's round 2
-  on release 1.0's database, and has not yet run in a whole build. The
-  retry stays.
+  router; the ECO's rerouting of cut nets avoided it in the slice's round 2
+  on release 1.0's database and in the top's round 1 of run `candidate_1`,
+  and has not yet run through a whole build. The retry stays.
 - Sign-off times the top with one Liberty view of the slice per corner,
   the max view, so its hold through the slices' outputs leaves out the
   slice's min view: 12 to 26 ps too good at SS on release 1.0. The top's
