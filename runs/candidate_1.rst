@@ -102,10 +102,17 @@ after routing the round's check stopped the build:
     eco check: eco1 changed 75 instances
     eco check: eco1 setup -1.7 ps at u_fill_engine.request_read$_SDFF_PN0_/D in SS, through hold8741 of this round
 
-Routing took at least 11.7 ps of the estimate on that path, as it took
-14.9 ps in run ``top_route_6``. The round's hold repair now keeps 20 ps of
-setup (commit ``54d2d4a``). Round 1 was started again in this build with
-that change; its result is not part of this record.
+The buffer ``hold8741`` (HB3xp67) sits on the path from the input port
+``l2_req_ready`` (515 ps of the period outside the unit) through two gates
+to ``request_read``, whose hold from the port needed the delay at FF, so
+that setup at SS and hold at FF share one short path. Round 1 was run again
+in this build with the hold repair keeping 20 ps of setup in place of 10
+(commit ``54d2d4a``): it inserted 26 hold buffers in place of 3, and its
+check stopped again at the same endpoint through the same cell, now at
+-6.9 ps. A larger estimate margin is therefore not the fix, and the change
+was taken back. The endpoint needs a fix of its own, for example the
+capturing register's clock or the hold cell's position, before the release
+build.
 
 The top's whole run, flat timing, the sensor check, the slice pin table
 and ``make handoff`` were not reached, so the top's views and its hand-off
@@ -184,5 +191,6 @@ first loads inside ``u_slice0`` to 5 ps cut the ``lk_*`` setup gap from
 ==========
 
 - The top's ECO, finish, whole run and every check after it, in this run.
+- A fix for ``u_fill_engine.request_read`` in the top's ECO round 1.
 - A release build at one commit in one go; release 1.1 is not named.
 - TT is not checked by the view checks, as before.

@@ -148,13 +148,11 @@ shrink_delay_cells $setup_margin $hold_margin
 # The boundary rounds of repair_hold estimate the parasitics again after each
 # round. A routed database read in a new session has no global route to
 # estimate from, so they use the placement estimate.
-# No round after it may mend setup, so hold repair keeps 20 ps of setup
-# slack. Routing took 14.9 ps of the estimate in run top_route_6, where
-# round 2's hold cells on the req_data inputs (an HB4 driving three entries)
-# left +9.6 ps in the estimate and -5.3 ps once routed, and at least 11.7 ps
-# in run candidate_1, where a hold buffer of round 1 left the fill engine's
-# request_read at -1.7 ps at SS with 10 ps kept.
-repair_hold $hold_margin -placement 20
+# No round after it may mend setup, so hold repair keeps 10 ps of setup
+# slack. In run top_route_6, round 2's hold cells on the req_data inputs (an
+# HB4 driving three entries) left +9.6 ps in the estimate and -5.3 ps once
+# routed.
+repair_hold $hold_margin -placement 10
 
 # Hold repair's cells are checked like the rest. Round 3 of run
 # clean_rebuild_1 left an HB4xp67 on req_data[51] in front of four request

@@ -34,7 +34,7 @@ built the changes from a clean checkout: the slice signs off with the new
 budgets (`SIGNOFF PASS`, setup +5.2 ps at SS, hold +5.6 ps at FF) and its
 views pass their new check within 0.8 ps; the top was routed and stopped
 on the check of its ECO round 1 (setup -1.7 ps at SS behind a new hold
-buffer), for which the round's hold repair now keeps 20 ps of setup.
+buffer on the `l2_req_ready` path into `u_fill_engine.request_read`).
 
 ![Final top](doc/images/ketou_tmu_final_top_route_8.png)
 
@@ -191,10 +191,12 @@ Open:
   in one go, has not been run; the release runs, `runs/signoff.csv` and
   the targets table are to be taken from it. In run `candidate_1` the
   top's ECO round 1 stopped on its check (setup -1.7 ps at SS at
-  `u_fill_engine.request_read`, behind a hold buffer that the round placed
-  with 10 ps of setup kept in the estimate); the round now keeps 20 ps, and
-  no whole top run, flat timing or hand-off has run on release 1.1's
-  changes yet. The slice's clock-pin slew at TT rose from 44.0 to 53.0 ps
+  `u_fill_engine.request_read`, behind an HB3 hold buffer on the path from
+  the input port `l2_req_ready`, where hold at FF and setup at SS share one
+  short path). Keeping 20 ps of setup in the round's hold repair in place
+  of 10 made it -6.9 ps, so that change was taken back; the endpoint needs
+  a fix of its own. No whole top run, flat timing or hand-off has run on
+  release 1.1's changes yet. The slice's clock-pin slew at TT rose from 44.0 to 53.0 ps
   in that run (limit 60 ps), cause not traced.
 - The ECO's detailed routing stopped once on DRT-1231 in each level's ECO
   of run `clean_rebuild_4` (24 to 31 minutes each). The cause lies in the
