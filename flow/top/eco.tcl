@@ -160,7 +160,15 @@ repair_hold $hold_margin -placement 10
 # next round's electrical repair removed.
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
-shrink_delay_cells $setup_margin $hold_margin
+
+# Routing takes more setup from a path with a new delay cell than the
+# estimate shows: 14.9 ps in run top_route_6, and in run candidate_1 an
+# HB3xp67 that hold repair put on the l2_req_ready path into the fill
+# engine's request_read left -1.7 ps at SS once routed (-6.9 ps with 20 ps
+# kept in the repair), with 73.7 ps of hold to spare at FF. Delay cells on
+# paths under 30 ps of setup in the estimate therefore shrink while their
+# hold allows.
+shrink_delay_cells 30 $hold_margin
 detailed_placement
 check_placement -verbose
 
