@@ -110,9 +110,15 @@ in this build with the hold repair keeping 20 ps of setup in place of 10
 (commit ``54d2d4a``): it inserted 26 hold buffers in place of 3, and its
 check stopped again at the same endpoint through the same cell, now at
 -6.9 ps. A larger estimate margin is therefore not the fix, and the change
-was taken back. The endpoint needs a fix of its own, for example the
-capturing register's clock or the hold cell's position, before the release
-build.
+was taken back. On that second attempt the path's routed setup read
+-10.4 ps at SS in an OpenSTA session of the flow's corners, with 73.7 ps of
+hold at FF; on the routed database before the ECO it had +130.7 ps of
+setup and +16.2 ps of hold through the port. The ECO's shrink step after
+hold repair, which gave a delay cell the next smaller size only on paths
+under the 8 ps setup margin in the estimate, now does so on paths under
+30 ps (commit ``3b53354``). A third attempt of round 1 with that change
+was started in this build; it made three delay cells smaller in place of
+one, and its routed result is not part of this record.
 
 The top's whole run, flat timing, the sensor check, the slice pin table
 and ``make handoff`` were not reached, so the top's views and its hand-off
@@ -191,6 +197,6 @@ first loads inside ``u_slice0`` to 5 ps cut the ``lk_*`` setup gap from
 ==========
 
 - The top's ECO, finish, whole run and every check after it, in this run.
-- A fix for ``u_fill_engine.request_read`` in the top's ECO round 1.
+- A routed test of the shrink step's 30 ps window in the top's ECO round 1.
 - A release build at one commit in one go; release 1.1 is not named.
 - TT is not checked by the view checks, as before.

@@ -194,9 +194,11 @@ Open:
   `u_fill_engine.request_read`, behind an HB3 hold buffer on the path from
   the input port `l2_req_ready`, where hold at FF and setup at SS share one
   short path). Keeping 20 ps of setup in the round's hold repair in place
-  of 10 made it -6.9 ps, so that change was taken back; the endpoint needs
-  a fix of its own. No whole top run, flat timing or hand-off has run on
-  release 1.1's changes yet. The slice's clock-pin slew at TT rose from 44.0 to 53.0 ps
+  of 10 made it -6.9 ps, so that change was taken back. The ECO now
+  shrinks delay cells on paths under 30 ps of setup in the estimate while
+  their hold allows (the HB3 left 73.7 ps of hold at FF); a routed round
+  with that change has not finished yet. No whole top run, flat timing or
+  hand-off has run on release 1.1's changes yet. The slice's clock-pin slew at TT rose from 44.0 to 53.0 ps
   in that run (limit 60 ps), cause not traced.
 - The ECO's detailed routing stopped once on DRT-1231 in each level's ECO
   of run `clean_rebuild_4` (24 to 31 minutes each). The cause lies in the
