@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check signoff model-test four-state scan-shift flat-timing slice-views-check slice-pin-slacks decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test tcl-lint four-state scan-shift flat-timing slice-views-check slice-pin-slacks decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -25,6 +25,11 @@ include flow/handoff.mk
 
 model-test:
 	python3 -m pytest -q tests/model
+
+# Structure of every Tcl and SDC file in the repository (stray close braces,
+# unfinished commands), so that a broken script stops CI rather than a build
+tcl-lint:
+	tclsh scripts/tcl_lint.tcl $$(git ls-files '*.tcl' '*.sdc')
 
 four-state:
 	bash scripts/four_state.sh
@@ -114,7 +119,7 @@ picture-top: place-top
 
 # Three lanes run side by side: function checks of each level, and the flow.
 CHECK_LANES := model-test,four-state,bench-top \
-               bench-slice,decode-rate \
+               tcl-lint,bench-slice,decode-rate \
                place-slice,check-slice,early-slice,views-slice-placed,place-top-check,early-top,scan-shift-placed
 
 check:
@@ -135,6 +140,7 @@ ci:
 # whole run, the project's own checks on the results and the hand-off views.
 # A stage that fails stops the command.
 signoff:
+	$(MAKE) --no-print-directory tcl-lint
 	$(MAKE) --no-print-directory route-slice views-slice-routed
 	$(MAKE) --no-print-directory -j 2 final-slice-views route-top
 	$(MAKE) --no-print-directory -j 2 signoff-slice final-top
