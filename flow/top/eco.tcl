@@ -110,10 +110,21 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # (an HB4 after the request queue's entry mux cost issue_data 114 ps at SS in
 # run top_route_2). Each delay cell on a path under the setup margin takes the
 # next smaller size while the hold slack through it stays over the margin.
-proc shrink_delay_cells {setup_margin hold_margin} {
+#
+# With reestimate set, each pass estimates the placement parasitics again
+# before it reads the paths. Within one session the timer read a master swap
+# too kindly: on run candidate_1's routed top, round 1's HB4xp67 on the
+# l2_req_ready path into the fill engine's request_read read -15.1 ps of
+# setup at SS, and +77.4 ps right after its swap to an HB3xp67, so the
+# shrink stopped there; estimated again, the same HB3xp67 read +7.6 ps, and
+# the round without the new estimate ended at -1.9 ps once routed and
+# extracted. With it, the pass goes on to an HB2xp67 (+31.1 ps of setup,
+# +48.2 ps of hold in the estimate).
+proc shrink_delay_cells {setup_margin hold_margin {reestimate 0}} {
   set smaller_delay {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
   set swaps 0
   for {set pass 1} {$pass <= 3} {incr pass} {
+    if {$reestimate} { estimate_parasitics -placement }
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene SS] -group_path_count 500 \
                         -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -168,7 +179,7 @@ repair_design -slew_margin 15 -cap_margin 15
 # kept in the repair), with 73.7 ps of hold to spare at FF. Delay cells on
 # paths under 30 ps of setup in the estimate therefore shrink while their
 # hold allows.
-shrink_delay_cells 30 $hold_margin
+shrink_delay_cells 30 $hold_margin 1
 detailed_placement
 check_placement -verbose
 
