@@ -35,7 +35,8 @@ top_route_8         1d86fec  sign-off        +14.9        0.0      +23.2        
 clean_rebuild_2     80571d4  sign-off        +14.9        0.0      +23.2         0      0      4,549.6
 clean_rebuild_3     93cc4b7  ECO (lost)           .          .          .         .      .            .
 clean_rebuild_4     f6d3b9f  sign-off        +14.9        0.0      +23.2         0      0      4,549.6
-candidate_1         eba8cd0  top ECO 1        +9.8        0.0      +13.8         .      .            .
+candidate_1         eba8cd0  sign-off        +12.6        0.0      +13.1         0      0      4,590.7
+clean_rebuild_5     a132f39  sign-off        +12.6        0.0      +13.1         0      0      4,590.7
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -66,5 +67,6 @@ top_route_8         top from its clock tree with slices balanced to their regist
 clean_rebuild_2     make signoff in a fresh clone with the slice's own bench as its main bench: the same databases as slice_route_5 and top_route_8; stopped at the record checks, both SIGNOFF PASS once recorded again; release runs
 clean_rebuild_3     make signoff in one go at 93cc4b7; the slice's whole run passed, then the machine and build were lost in the top's ECO round 1
 clean_rebuild_4     make signoff in one go from a clean checkout of f6d3b9f: exit 0 in 4 h 9 min, both SIGNOFF PASS, every project check and the hand-off views pass; release 1.0
-candidate_1         release 1.1's changes from a clean checkout: slice SIGNOFF PASS with the new budgets and its view check passing; top routed, stopped on its ECO round 1 check (setup -1.7 ps behind a hold buffer)
+candidate_1         release 1.1's changes from a clean checkout, commits mixed: slice SIGNOFF PASS with the new budgets; the top's ECO round 1 stopped on a hold buffer's setup miss three times, then passed with the re-estimating shrink of a132f39; top SIGNOFF PASS, every check and make handoff pass
+clean_rebuild_5     make signoff in one go from a clean checkout of a132f39: exit 0 in 4 h 29 min with no DRT-1231 retry, both SIGNOFF PASS, every project check and the hand-off checks pass, release runs pass; release 1.1
 ==================  ===============================================================

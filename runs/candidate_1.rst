@@ -15,7 +15,10 @@ inputs, the hand-off model pairs, the hand-off SDC and their checks. Before
 the top's ECO started, its ``flow/top/eco.tcl`` was replaced by that of
 ``709cf75`` (the rerouting of cut nets); the slice's ECO, then running,
 kept the earlier file. The run is therefore not a release build. It
-stopped at minute 208.8, on the check of the top's ECO round 1.
+stopped at minute 208.8, on the check of the top's ECO round 1. Round 1
+was later run twice more in the same build, the second time with the ECO
+script of commit ``a132f39``, and from there the build went on through
+every remaining step of ``make signoff`` (section 8).
 
 2 Stage times
 =============
@@ -117,8 +120,23 @@ setup and +16.2 ps of hold through the port. The ECO's shrink step after
 hold repair, which gave a delay cell the next smaller size only on paths
 under the 8 ps setup margin in the estimate, now does so on paths under
 30 ps (commit ``3b53354``). A third attempt of round 1 with that change
-was started in this build; it made three delay cells smaller in place of
-one, and its routed result is not part of this record.
+made three delay cells smaller, but not ``hold8741``, and its check stopped
+at the same endpoint through the same cell at -1.9 ps (72 instances
+changed).
+
+A copy of the round, stopped before detailed placement and printing the
+endpoint at each step, showed why. Hold repair put an HB4xp67 there with
++38.9 ps of setup in its own view; the placement estimate after
+``repair_design`` read -15.1 ps; the shrink swapped it for an HB3xp67 and
+at once read +77.4 ps, so it stopped. Estimated again in the same session,
+that HB3xp67 read +7.6 ps; in a new session on the routed round it read
+-19.7 ps in the placement estimate, and an HB2xp67 in its place +70.9 ps
+of setup and +30.4 ps of hold. The timer thus read the swap too kindly until the parasitics were
+estimated again. Commit ``a132f39`` makes each pass of the shrink after
+hold repair estimate first: the cell then went on to an HB2xp67 (+31.1 ps
+setup, +48.2 ps hold in the estimate). The fourth attempt of round 1, with
+that script, passed its check (71 instances changed); section 8 gives the
+rest.
 
 The top's whole run, flat timing, the sensor check, the slice pin table
 and ``make handoff`` were not reached, so the top's views and its hand-off
@@ -196,7 +214,43 @@ first loads inside ``u_slice0`` to 5 ps cut the ``lk_*`` setup gap from
 7 Not done
 ==========
 
-- The top's ECO, finish, whole run and every check after it, in this run.
-- A routed test of the shrink step's 30 ps window in the top's ECO round 1.
-- A release build at one commit in one go; release 1.1 is not named.
+- A release build at one commit in one go: this run mixes commits
+  (section 1) and is not one.
 - TT is not checked by the view checks, as before.
+
+8 Completion with the ECO of commit ``a132f39``
+===============================================
+
+The top's late stages ran in this build with six threads (the Makefile
+gives eight), beside the first two hours of release 1.1's build, with the
+steps that ``make signoff`` runs after the top's ECO:
+
+=================================================  =======  ======
+Step                                               Minutes  Result
+=================================================  =======  ======
+top ECO round 1 (fourth attempt), with its check   53.0     pass
+top ECO round 2 (nothing to repair) and finish     6.0      pass
+top whole run (``-j 6``)                           39.0     ``SIGNOFF PASS``
+project checks                                     30.6     pass
+``make handoff``                                   11.0     pass
+=================================================  =======  ======
+
+Round 1 routed without DRT-1231 and round 2 started from setup +12.6 ps
+and hold +8.7 ps with nothing to repair. The top's whole run:
+
+::
+
+    PASS  record       28 of 28 items passed, 0 s
+    figures: ... cell_area_um2=4590.7 wire_length_um=3.0239e+05 power_mw=249.2
+             period_ns=0.943 setup_slack_ns=0.012625 hold_slack_ns=0.008748 ...
+    SIGNOFF PASS ketou_tmu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Flat timing passed in both modes at SS and FF against both references with
+no budget miss (reference spread +0.2 ps at SS, +2.0 ps at FF; worst
+output-minimum margin +17.2 ps, ``u_slice0`` ``lr_*`` at FF), and so did
+the four-state check, the scan shift through every chain, the clock-tree
+report, the sensor check, the slice view check, the slice pin table and
+``make handoff`` with its model and SDC checks. The clock-pin slew at TT
+read 53.0 ps in the slice and 50.5 ps at the top's registers (36.1 ps in
+run ``clean_rebuild_4``); the top's VDD drop read 1.452% at
+``u_slice1``. The release build's figures are in its own record.
