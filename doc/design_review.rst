@@ -135,5 +135,5 @@ R15   The toggle and the reset status of one    high      Each side synchronizes
 .. |run-slice-synth|      replace:: run slice_place_1 (synthesis)
 .. |run-slice-place|      replace:: run slice_place_1
 .. |run-top-place|        replace:: run top_place_2
-.. |run-flat-timing|      replace:: flat timing of run clean_rebuild_4 (boundary hold at least 40.5 ps at FF)
-.. |run-top-signoff|      replace:: the top's sign-off ir item, run clean_rebuild_4 (passes, VDD 1.452%)
+.. |run-flat-timing|      replace:: flat timing of run clean_rebuild_5 (boundary hold at least 46.6 ps at FF, no slice budget missed)
+.. |run-top-signoff|      replace:: the top's sign-off ir item, run clean_rebuild_5 (passes, VDD 1.452%)
