@@ -92,7 +92,7 @@ unless another run is named):
 | `u_sensor/ALARM` bound shown in the sensor check, which fails without it; the gate fails on an exception at an inner pin that times no path | `ALARM` to its synchronizer under the 943 ps bound | 894.6 ps slack at SS, 917.5 ps at FF (measured on release 1.0's layout with the new check) | 894.9 ps at SS, 918.0 ps at FF |
 | The ECO reroutes kept nets cut inside their own flip-flop pins before its detailed route (the DRT-1231 stops came from the router) | DRT-1231 retries in `make signoff` | 2 (47 minutes) | 0 |
 | The top ECO's delay cells on paths under 30 ps of setup shrink after hold repair, each pass on a new parasitic estimate | top setup at SS, hold at FF | +14.9 ps, +9.6 ps | +12.6 ps, +8.7 ps |
-| Tcl structure check (`scripts/tcl_lint.tcl`) in CI and first in `make signoff` | a broken ECO script | found 56 minutes into a build | stops CI |
+| Tcl structure check (`scripts/tcl_lint.tcl`) in CI and first in `make signoff` | a slice ECO script with a pasted duplicate block | not checked (it stopped an earlier start of release 1.1's build 56 minutes in) | fails at once, in CI and in `make signoff` (two stray close braces) |
 | | `make signoff`, clean checkout | 4 h 9 min | 4 h 29 min |
 
 Other figures that moved: the slice's clock-pin slew at TT rose from 44.0
