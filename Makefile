@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 NUM_CORES    ?= 4
 export NUM_CORES
 
-.PHONY: all ci check signoff model-test filter-compare filter-equiv tcl-lint four-state scan-shift spare-table flat-timing slice-views-check slice-pin-slacks decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
+.PHONY: all ci check signoff model-test filter-compare filter-equiv tcl-lint four-state scan-shift slvt-check spare-table flat-timing slice-views-check slice-pin-slacks decode-rate sensor-check clock-tree bench-top bench-slice early-slice early-top picture-top clean
 
 all: place-slice place-top
 
@@ -54,6 +54,14 @@ scan-shift-placed: place-slice place-top-check
 spare-table:
 	bash scripts/spare_table.sh slice build/tmu_slice/final.odb build/spares/tmu_slice_spares.rst
 	bash scripts/spare_table.sh top build/ketou_tmu/final.odb build/spares/ketou_tmu_spares.rst
+
+# SLVT share of both final levels against the specification's limit. The
+# floorplan checks run it on the placed levels.
+slvt-check:
+	env SLVT_CHECK_DB=build/tmu_slice/final.odb SLVT_CHECK_LABEL=slice \
+	  openroad -no_init -no_splash -exit scripts/check_slvt.tcl
+	env SLVT_CHECK_DB=build/ketou_tmu/final.odb SLVT_CHECK_LABEL=top \
+	  openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 
 # Skew, insertion delay and clock-pin slew of both routed levels at every
 # corner, from the final databases and their extraction.
@@ -160,7 +168,7 @@ signoff:
 	signoff run signoff/ketou_tmu.toml -j 8
 	$(MAKE) --no-print-directory -f flow/slice.mk check-slice
 	$(MAKE) --no-print-directory -f flow/top.mk check-top
-	$(MAKE) --no-print-directory four-state filter-compare filter-equiv scan-shift clock-tree flat-timing sensor-check slice-views-check slice-pin-slacks spare-table
+	$(MAKE) --no-print-directory four-state filter-compare filter-equiv scan-shift slvt-check clock-tree flat-timing sensor-check slice-views-check slice-pin-slacks spare-table
 	$(MAKE) --no-print-directory -j 2 handoff
 
 .PHONY: final-slice-views signoff-slice

@@ -227,3 +227,5 @@ check-slice: $(SLICE_BUILD)/3_2_detail_place.odb
 	  SLICE_CONFIG_FILE=$(abspath $(SLICE_CONFIG)) \
 	  openroad -no_init -no_splash -exit -threads $(SLICE_THREADS) scripts/check_slice_floorplan.tcl
 	bash scripts/spare_table.sh slice $(SLICE_BUILD)/3_2_detail_place.odb $(SLICE_BUILD)/reports/spares_placed.rst
+	env SLVT_CHECK_DB=$(abspath $(SLICE_BUILD)/3_2_detail_place.odb) SLVT_CHECK_LABEL=slice \
+	  openroad -no_init -no_splash -exit scripts/check_slvt.tcl

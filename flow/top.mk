@@ -96,6 +96,8 @@ place-top: $(TOP_BUILD)/placed.odb
 check-top: $(TOP_BUILD)/placed.odb
 	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl
 	bash scripts/spare_table.sh top $(TOP_BUILD)/placed.odb $(TOP_BUILD)/spares_placed.rst
+	env SLVT_CHECK_DB=$(abspath $(TOP_BUILD)/placed.odb) SLVT_CHECK_LABEL=top \
+	  openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final layout
