@@ -94,12 +94,12 @@ Bits     Field       Meaning
 A valid/ready port transfers on a rising ``clk`` edge at which both are
 high. An output valid, once high, stays high with its data unchanged until the
 transfer. An input valid may fall without a transfer. A port may take a
-transfer in the first cycle its ready is high, including the first cycle after
-a reset.
+transfer in the first cycle its ready is high, including after a reset.
 
-``req_ready`` is low during a core reset and until its synchronizer has
-released it, while the request queue is full (16 requests), and while an
-invalidate is running. Each accepted request gives exactly one sample, and
+``req_ready`` is low during a core reset and until the third ``clk`` edge
+after ``rst_n`` rises (section 6), while the request queue is full
+(16 requests), and while an invalidate is running. At all other times
+``req_ready`` is high. Each accepted request gives exactly one sample, and
 samples leave in request order. With ``req_valid`` and ``smp_ready`` held high
 and all lookups hitting, one sample leaves each cycle. A request accepted at
 edge ``n`` is presented right after edge ``n+9`` and taken at ``n+10``, which is
@@ -110,12 +110,13 @@ a hit latency of 9 cycles against a limit of 11.
 
 Each L2 read is one 32-byte line, and ``l2_req_addr[4:0]`` is always 0. The L2
 must return lines in request order with a latency of at least one cycle.
-``l2_rd_ready`` is high whenever the core is out of reset, because the unit
-drops lines of finished fills itself. The L2 must answer all reads, including
-the read-ahead past the end of a frame that the Ketou-TMU Specification,
-section 3, bounds. Outstanding reads are forgotten in a core reset, and the L2
-must drop them in the same reset. The L2 latency for which the decode rate
-holds is derived in the Ketou-TMU Specification, section 7.
+``l2_rd_ready`` goes high at the third ``clk`` edge after ``rst_n`` rises and
+stays high until the next core reset, because the unit drops lines of finished
+fills itself. The L2 must answer all reads, including the read-ahead past the
+end of a frame that the Ketou-TMU Specification, section 3, bounds.
+Outstanding reads are forgotten in a core reset, and the L2 must drop them in
+the same reset. The L2 latency for which the decode rate holds is derived in
+the Ketou-TMU Specification, section 7.
 
 5 Registers
 ===========
@@ -158,28 +159,40 @@ Bit    Name                Access  Meaning
 1      ``ALARM``           RO      the sensor alarm after its synchronizer
 2      ``ALARM_SEEN``      W1C     sticky, set while ``ALARM`` is high
 3      ``SWEEP_BUSY``      RO      the header tag sweep is running
-4      ``IDLE``            RO      no request queued or in flight and no fill
+4      ``IDLE``            RO      no request queued, in flight or waiting in the
+                                   output FIFO, and no fill
 =====  ==================  ======  ===================================================
 
+Read-ahead requests of finished fills can still be pending at the L2 port while
+``IDLE`` is 1, and their lines are dropped.
+
 Writing 1 to ``CTRL[0]`` starts an invalidate. ``req_ready`` goes low, and the
-requests already queued or in flight finish normally, with fills as needed.
-Then all slice tags are cleared and the header tags are swept for 256 cycles.
+requests already queued or in flight finish their lookups normally, with fills
+as needed. Their samples may still wait for ``smp_ready``, and a request
+waiting for room in the output FIFO holds the invalidate. Then all slice tags
+are cleared and the header tags are swept for 256 cycles.
 ``CTRL[0]`` reads 1 until this is done, and then intake resumes. A write of 1
 while an invalidate runs has no further effect, and a write of 0 has none.
 
-While the synchronized alarm is high, at most one request enters the lookup
-pipeline every ``max(THROTTLE, 1)`` cycles, so ``THROTTLE = 0`` behaves as 1.
-``SENSOR_TRIM[7:0]`` drives ``TRIM`` directly. ``SENSOR_CODE`` takes ``CODE``
-in each cycle that ``CODE_VALID`` is high.
+While the synchronized alarm is high and requests wait, one request enters the
+lookup pipeline every ``max(THROTTLE, 1)`` cycles, so ``THROTTLE = 0`` behaves
+as 1. ``SENSOR_TRIM[7:0]`` drives ``TRIM`` directly. ``SENSOR_CODE`` takes
+``CODE`` in each cycle that ``CODE_VALID`` is high.
 
 6 Resets at the ports
 =====================
 
 Each reset is asserted asynchronously and must be held low for the minimum
 length derived in the Ketou-TMU Specification, section 13. ``test_mode``
-bypasses both synchronizers. The
-port states in each reset are listed below. The core reset lasts until its
-synchronizer releases it at the second ``clk`` edge after ``rst_n`` rises.
+bypasses both synchronizers. The core reset lasts until its synchronizer
+releases it at the second ``clk`` edge after ``rst_n`` rises. ``req_ready``
+and ``l2_rd_ready`` go high at the third ``clk`` edge after ``rst_n`` rises,
+so the first transfer can be at the fourth.
+
+The port states in each reset are listed below. Each of the five handshake
+outputs is 0 at every edge while its own domain's reset is low (``presetn``
+for ``apb_pready``, ``rst_n`` for the others) and falls asynchronously as soon
+as that reset falls.
 
 ==================  =============================================  =========================
 Port                ``rst_n`` low (core reset)                     ``presetn`` low
@@ -189,7 +202,8 @@ Port                ``rst_n`` low (core reset)                     ``presetn`` l
 ``l2_req_valid``    0                                              unaffected
 ``l2_rd_ready``     0                                              unaffected
 ``apb_pready``      an access completes with ``apb_pslverr`` 1,    0
-                    read data 0 and no effect
+                    read data 0 and no effect, or normally
+                    (section 8)
 ==================  =============================================  =========================
 
 After a core reset all registers read their reset values, the header tag sweep
@@ -266,23 +280,34 @@ a chroma read and write in one cycle  They cannot meet on one word, because a sl
 
 a line of a finished fill             Dropped by the top and not sent to the slice.
 
-an APB access during a core reset     Completes with ``apb_pslverr`` 1, read data 0 and
-                                      no effect, whether the access started before the
-                                      reset or during it. An access that the core had
-                                      already performed when ``rst_n`` fell can still
-                                      complete without error if its acknowledge is
-                                      already crossing into ``pclk``, up to 40 ns after
-                                      ``rst_n`` falls. Its effect is then lost in the
-                                      reset like any other register state.
+an APB access around a core reset     An access in progress at any time from the fall
+                                      of ``rst_n`` to two ``pclk`` periods after the
+                                      core reset ends completes either with
+                                      ``apb_pslverr`` 1, read data 0 and no effect, or
+                                      normally (order free), never with an error and
+                                      an effect. An access that the core had already
+                                      performed when ``rst_n`` fell can still complete
+                                      without error if its acknowledge is already
+                                      crossing into ``pclk``, up to four ``pclk``
+                                      periods (40 ns) after ``rst_n`` falls. Its effect
+                                      is then lost in the reset like any other register
+                                      state.
 
 an APB reset during an access         The core performs the access or drops it (order
                                       free). No register changes without a bus write.
 
+an APB access just after an APB       After ``presetn`` rises, the bridge holds
+reset                                 ``apb_pready`` low until it has sampled the core's
+                                      reset status, so an access that starts in the
+                                      first two ``pclk`` periods after the APB reset
+                                      ends waits up to two ``pclk`` periods longer.
+
 a write of ``CTRL[0] = 1`` during     Requests accepted before ``req_ready`` falls
-traffic                               finish normally, with fills as needed, before any
-                                      tag is cleared. After ``CTRL[0]`` reads 0 again,
-                                      the first request that needs a tile fetches its
-                                      header and payload from L2 again.
+traffic                               finish their lookups normally, with fills as
+                                      needed, before any tag is cleared. After
+                                      ``CTRL[0]`` reads 0 again, the first request that
+                                      needs a tile fetches its header and payload from
+                                      L2 again.
 
 the alarm during traffic              Throttling starts and stops a few cycles after
                                       ``ALARM`` changes (order free with respect to

@@ -205,10 +205,15 @@ a request are the set ``{x0>>4, x1>>4, c0>>3, c1>>3}`` and the rows
 ones. Because the chroma footprint can reach a tile that the luma footprint
 does not touch, each slice's tile is taken from the union of both footprints.
 
-The tile key is the header's word address, so two frames cannot share a key.
-It is 38 bits wide and wraps modulo 2\ :sup:`38`. ::
+The tile key is the header's word address. It is 38 bits wide and wraps
+modulo 2\ :sup:`38`. ::
 
     key = frame_base*8 + ty*(width_tiles+1) + tx
+
+The header tables of frames sampled between two invalidates must not overlap.
+Frames with overlapping tables share keys, and because the slices cache by key
+alone while the payload address depends on each frame's own ``frame_base``, a
+sample of one frame can return the other's pixels.
 
 Each slice that hits returns a quad of four pixels per plane. The
 top takes pixel ``(x0+i, y0+j)`` from lane ``2j+i`` of the slice whose tile
@@ -305,8 +310,8 @@ registered credit, is 11 cycles. Eleven entries would therefore sustain one
 sample a cycle with ``smp_ready`` high. The FIFO has 16 entries, and the other
 five absorb short gaps in ``smp_ready`` without stopping issue.
 
-While the synchronized alarm is high, at most one request enters E1 every
-``max(THROTTLE, 1)`` cycles. Samples stay correct and in order.
+While the synchronized alarm is high and requests wait, one request enters E1
+every ``max(THROTTLE, 1)`` cycles. Samples stay correct and in order.
 
 5 Misses and replay
 ===================
@@ -368,8 +373,8 @@ line from L2 on a miss. It then requests payload lines in order for each
 filling slice, from the line at ``payload_address & ~31``. Lines go to the
 slices on one 256-bit bus with a valid per slice. An in-order tracker records
 the destination and the slice's fill generation of each outstanding L2 read,
-and a line whose fill has finished is dropped. ``l2_rd_ready`` is therefore
-high whenever the core is out of reset.
+and a line whose fill has finished is dropped. ``l2_rd_ready`` therefore
+never falls outside a core reset.
 
 Each slice has a payload buffer of 8 lines and returns a credit for each line
 it has consumed. The top sends a line only while it holds a credit for that
@@ -381,23 +386,40 @@ A credit takes ``6 + L`` cycles to come back as a line, where ``L`` is the L2
 latency from the ``l2_req`` handshake to the ``l2_rd`` handshake of that line.
 With ``N`` credits the buffer receives at most ``N/(6 + L)`` lines a cycle. One
 subblock a cycle at width ``w`` consumes ``(12 + 16w)/256`` lines a cycle, which
-is 0.547 at ``w = 8`` and 0.297 at ``w = 4``. The table below gives the
-resulting bound for 8 credits.
+is 0.547 at ``w = 8`` and 0.297 at ``w = 4``. This steady rate sets the bound
+at ``w = 8``.
 
-==========  =================  ==================  ==================
-Width       Lines per cycle    Loop ``8/rate``     ``L`` at most
-==========  =================  ==================  ==================
-w = 8       0.547              14.6 cycles         8.6 cycles
-w = 4       0.297              26.9 cycles         20.9 cycles
-==========  =================  ==================  ==================
+At ``w = 4`` the tile's end binds first. A subblock is decoded only while both
+lines of the window are present, so the subblocks in a tile's last line wait
+for the line after it. A tile at ``w = 4`` is 1,824 bits long. The worst start
+byte is 25, where the tile ends inside its eighth line and its last three
+subblocks wait for the ninth. The ninth line is sent against the first line's
+credit, which returns as that line enters the window, so it arrives ``6 + L``
+cycles after the first. RTL simulation puts the bound at ``L = 17``, so the
+decoder needs the ninth line 23 cycles after the first.
+
+The bounds for 8 credits are given in the table below. The last column takes
+the lower bound in whole cycles, and it matches RTL simulation over every start
+byte.
+
+==========  ===============  ===============  ==================  ===============
+Width       Lines per cycle  Loop ``8/rate``  ``L``, steady rate  ``L`` at most
+==========  ===============  ===============  ==================  ===============
+w = 8       0.547            14.6 cycles      8.6 cycles          8 cycles
+w = 4       0.297            26.9 cycles      20.9 cycles         17 cycles
+==========  ===============  ===============  ==================  ===============
 
 The decode rate of one subblock a cycle (26 cycles a tile at ``DECODE_WIDTH``
-16) is therefore specified for ``L <= 8`` at all widths and for ``L <= 21`` at
-``w <= 4``, with ``l2_req_ready`` and ``l2_rd_valid`` not stalled otherwise. At
-``L = 21`` and ``w = 4`` the loop delivers 0.296 lines a cycle, 0.2% short of
-the steady rate, which costs well under one cycle a tile. Longer latencies lengthen
-fills, never hits. Four fills at once share the one L2 port, which carries one
-line a cycle against 2.2 needed at ``w = 8``.
+16) is therefore specified for ``L <= 8`` at all widths and for ``L <= 17`` at
+``w <= 4``, with ``l2_req_ready`` and ``l2_rd_valid`` not stalled otherwise.
+Above that, each cycle of ``L`` adds up to one cycle a tile at ``w = 4``.
+Longer latencies lengthen fills, never hits. Four fills at once share the one
+L2 port, which carries one line a cycle against 2.2 needed at ``w = 8``.
+
+From the ``l2_rd`` handshake of a tile's first payload line to the handshake
+of its replayed sample, a fill in one slice takes 40 cycles at
+``DECODE_WIDTH`` 16 and 64 at 8, at every width ``w``, with ``L <= 8`` and
+no stalls.
 
 The tracker has 16 entries. A slice can have 8 reads of a finished fill
 outstanding beside 8 of its next fill, so 16 cover one slice's worst case. When
@@ -495,6 +517,8 @@ func     pclk      10 ns       asynchronous to ``clk``
 shift    clk       10 ns       asynchronous to ``pclk``    scan_en 1, test_mode 1
 shift    pclk      10 ns
 =======  ========  ==========  ==========================  ======================
+
+Both clocks may run slower than these periods, in any ratio.
 
 In shift mode the chip's clock controller drives the shift clock on ``clk`` and
 ``pclk``, and the functional core clock is stopped. ``test_mode`` also
@@ -605,8 +629,9 @@ pipeline, which drop their outstanding transfers in the same reset.
 ``rst_n`` alone clears all core state: the request queue, the pipeline, the
 output FIFO, the fills and tracker, the slice tags and buffers and the
 registers. The header tag sweep restarts after release. Outstanding L2 reads
-are forgotten. An APB access in progress completes with ``PSLVERR = 1``, and
-registers read their reset values afterwards.
+are forgotten. An APB access in progress completes with ``PSLVERR = 1`` and
+no effect, or normally, as given in the Ketou-TMU Interface Specification,
+section 8. Registers read their reset values afterwards.
 
 ``presetn`` alone clears the ``pclk`` side of the bridge. The core side drops
 any access that it has not yet performed, core registers keep their values, and
@@ -619,14 +644,16 @@ the other side's reset status, and reset status wins. A reset then cannot be rea
 acknowledge or as a request. The port behaviour in and after each reset is
 given in the Ketou-TMU Interface Specification, section 6.
 
-Each reset must be held low for at least 40 ns and at least 8 ``clk`` cycles.
-The other side sees a reset through a two-stage synchronizer in the receiving clock.
-To be caught at any phase, the reset must cover a whole period of that clock.
-Two more edges pass it through the synchronizer and one more clears the
-handshake registers. Four ``pclk`` periods (40 ns) cover this in ``pclk``. In
-``clk``, eight cycles cover the synchronizer, the registered slice reset and the
-deeper toggle synchronizers. In func mode 40 ns is the longer limit, and in
-shift mode, with ``clk`` at 10 ns, the 8 cycles (80 ns) bind.
+Each reset must be held low for at least four ``pclk`` periods and eight
+``clk`` cycles (40 ns in func mode). The other side sees a reset through a
+two-stage synchronizer in the receiving clock. To be caught at any phase,
+the reset must cover a whole period of that clock. Two more edges pass it
+through the synchronizer and one more clears the handshake registers. Four
+``pclk`` periods cover this in ``pclk``, whatever the ratio of the clocks.
+In ``clk``, eight cycles cover the synchronizer, the registered slice reset
+and the deeper toggle synchronizers. At the func mode periods of section 9
+the four ``pclk`` periods are the longer limit, and in shift mode, with
+``clk`` at 10 ns, the eight cycles (80 ns) bind.
 
 14 Spare cells
 ==============
