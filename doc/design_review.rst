@@ -58,7 +58,7 @@ R5    The slice ceiling of 48,000 cells, with   high      None to the limits, be
 
 R6    With all boundaries registered a credit   medium    Each slice buffers 8 lines, which         |bench-fills|
       comes back as a line after 6 + L cycles,            sustain the decode rate for L up to 8 at
-      so four lines give at most 4/(6 + L)                all widths and up to 21 at w = 4. The
+      so four lines give at most 4/(6 + L)                all widths and up to 17 at w = 4. The
       lines a cycle against 0.55 needed at                specification states this latency.
       w = 8. A tile at w = 8 then takes about
       68 cycles at L = 10 instead of 26.
