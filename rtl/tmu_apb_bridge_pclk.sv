@@ -70,31 +70,35 @@ module tmu_apb_bridge_pclk
   // ==========================================================================
 
   logic busy;
+  logic pready_q;
   logic access_phase;
 
+  // The synchronized reset clears the port at once, because pready_q only
+  // clears at the next edge.
+  assign apb_pready   = pready_q & presetn;
   assign access_phase = apb_psel & apb_penable & ~apb_pready;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       request_toggle <= 1'b0;
       busy           <= 1'b0;
-      apb_pready     <= 1'b0;
+      pready_q       <= 1'b0;
       apb_pslverr    <= 1'b0;
       apb_prdata     <= '0;
     end else begin
-      apb_pready <= 1'b0;
+      pready_q   <= 1'b0;
       if (!core_alive) begin
         request_toggle <= 1'b0;
         busy           <= 1'b0;
         if (busy || access_phase) begin
-          apb_pready  <= 1'b1;
+          pready_q    <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= '0;
         end
       end else if (busy) begin
         if (ack_stage3 == request_toggle) begin
           busy        <= 1'b0;
-          apb_pready  <= 1'b1;
+          pready_q    <= 1'b1;
           apb_pslverr <= core_error;
           apb_prdata  <= core_rdata;
         end

@@ -356,7 +356,7 @@ module tmu_fill_engine
   logic                        request_valid;
   logic                        request_taken;
 
-  assign request_taken = request_valid & l2_req_ready;
+  assign request_taken = l2_req_valid & l2_req_ready;
   assign queue_room    = request_count != 2'd2;
 
   always_ff @(posedge clk) begin
@@ -379,7 +379,9 @@ module tmu_fill_engine
     end
   end
 
-  assign l2_req_valid = request_valid;
+  // Both L2 handshake outputs take the synchronized reset directly, so they
+  // fall with it instead of at the next edge.
+  assign l2_req_valid = request_valid & rst_n;
   assign l2_req_addr  = {request_address[request_read], 5'd0};
 
   // ==========================================================================
@@ -393,8 +395,8 @@ module tmu_fill_engine
   logic head_generation;
   logic [3:0] deliver;
 
-  assign l2_rd_ready = rd_ready_q;
-  assign line_fire   = l2_rd_valid & rd_ready_q;
+  assign l2_rd_ready = rd_ready_q & rst_n;
+  assign line_fire   = l2_rd_valid & l2_rd_ready;
 
   tmu_read_tracker u_tracker (
     .clk             (clk),

@@ -54,8 +54,8 @@ module tmu_output_fifo
   logic             fifo_push;
   logic             fifo_pop;
 
-  assign fifo_push = sample_valid & (stored | ~smp_ready);
-  assign fifo_pop  = stored & smp_ready;
+  assign fifo_push = sample_valid & (stored | ~taken);
+  assign fifo_pop  = stored & taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +107,9 @@ module tmu_output_fifo
     end
   end
 
-  assign smp_valid = stored | sample_valid;
+  // The synchronized reset clears the port at once, because both valid
+  // registers only clear at the next edge.
+  assign smp_valid = (stored | sample_valid) & rst_n;
   assign smp_data  = stored ? head : sample;
   assign taken     = smp_valid & smp_ready;
   assign empty     = ~smp_valid;

@@ -38,8 +38,10 @@ module tmu_request_queue
   logic [PTR_W-1:0] occupancy_next;
   logic             ready_q;
 
-  assign accepted  = req_valid & ready_q;
-  assign req_ready = ready_q;
+  // The synchronized reset clears the port at once, because ready_q only
+  // clears at the next edge.
+  assign req_ready = ready_q & rst_n;
+  assign accepted  = req_valid & req_ready;
 
   // ==========================================================================
   // Pointers
