@@ -35,20 +35,28 @@ module tmu_apb_bridge_pclk
 
   // The acknowledge takes one stage more than the core reset status, so an
   // acknowledge toggle cleared by a core reset is always seen as the reset.
-  // The status leaves an APB reset as running, so that a core still in reset
-  // turns the first access into an error instead of refusing it outright.
-  logic core_alive;
-  logic ack_stage2;
-  logic ack_stage3;
+  // status_sampled fills one bit per pclk edge after an APB reset. No access
+  // starts, and none is answered with an error, until both status stages
+  // hold a sample of the core reset.
+  logic       core_alive;
+  logic [1:0] status_sampled;
+  logic       ack_stage2;
+  logic       ack_stage3;
 
-  tmu_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  tmu_sync u_core_reset_sync (
     .clk      (pclk),
     .rst_n    (presetn),
     .async_in (core_reset_n),
     .sync_out (core_alive)
   );
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      status_sampled <= '0;
+    end else begin
+      status_sampled <= {status_sampled[0], 1'b1};
+    end
+  end
 
   tmu_sync u_ack_sync (
     .clk      (pclk),
@@ -76,7 +84,7 @@ module tmu_apb_bridge_pclk
   // The synchronized reset clears the port at once, because pready_q only
   // clears at the next edge.
   assign apb_pready   = pready_q & presetn;
-  assign access_phase = apb_psel & apb_penable & ~apb_pready;
+  assign access_phase = status_sampled[1] & apb_psel & apb_penable & ~apb_pready;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
