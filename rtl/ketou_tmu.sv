@@ -50,21 +50,25 @@ module ketou_tmu
   // ==========================================================================
 
   logic       core_rst_n;
+  logic       core_port_rst_n;
   logic       apb_rst_n;
+  logic       apb_port_rst_n;
   logic [3:0] slice_rst_n;
 
   tmu_reset_sync u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (core_rst_n),
+    .port_rst_n  (core_port_rst_n)
   );
 
   tmu_reset_sync u_apb_reset (
     .clk         (pclk),
     .async_rst_n (presetn),
     .test_mode   (test_mode),
-    .sync_rst_n  (apb_rst_n)
+    .sync_rst_n  (apb_rst_n),
+    .port_rst_n  (apb_port_rst_n)
   );
 
   // Each slice takes its own copy, placed at its pins. Synthesis must keep
@@ -147,6 +151,7 @@ module ketou_tmu
   tmu_request_queue u_request_queue (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -317,16 +322,17 @@ module ketou_tmu
   );
 
   tmu_output_fifo u_output_fifo (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .push      (sample_valid),
-    .push_data ({sample_error, sample_clamped, value_cr, value_cb, value_y}),
-    .smp_valid (smp_valid),
-    .smp_ready (smp_ready),
-    .smp_data  (smp_data),
-    .taken     (sample_taken),
-    .empty     (fifo_empty)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (core_port_rst_n),
+    .scan_en    (scan_en),
+    .push       (sample_valid),
+    .push_data  ({sample_error, sample_clamped, value_cr, value_cb, value_y}),
+    .smp_valid  (smp_valid),
+    .smp_ready  (smp_ready),
+    .smp_data   (smp_data),
+    .taken      (sample_taken),
+    .empty      (fifo_empty)
   );
 
   // ==========================================================================
@@ -342,6 +348,7 @@ module ketou_tmu
   tmu_fill_engine u_fill_engine (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .squash        (squash),
     .miss_mask     (miss_mask),
@@ -394,6 +401,7 @@ module ketou_tmu
   tmu_apb_bridge_pclk u_apb_bridge_pclk (
     .pclk           (pclk),
     .presetn        (apb_rst_n),
+    .port_rst_n     (apb_port_rst_n),
     .apb_paddr      (apb_paddr),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),

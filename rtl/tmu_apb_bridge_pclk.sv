@@ -8,6 +8,7 @@ module tmu_apb_bridge_pclk
 (
   input  logic                  pclk,
   input  logic                  presetn,
+  input  logic                  port_rst_n,
 
   input  logic [APB_ADDR_W-1:0] apb_paddr,
   input  logic                  apb_psel,
@@ -81,9 +82,9 @@ module tmu_apb_bridge_pclk
   logic pready_q;
   logic access_phase;
 
-  // The synchronized reset clears the port at once, because pready_q only
-  // clears at the next edge.
-  assign apb_pready   = pready_q & presetn;
+  // The synchronizer's last stage clears the port as the reset falls,
+  // because pready_q clears only at the next edge.
+  assign apb_pready   = pready_q & port_rst_n;
   assign access_phase = status_sampled[1] & apb_psel & apb_penable & ~apb_pready;
 
   always_ff @(posedge pclk) begin

@@ -8,6 +8,7 @@ module tmu_fill_engine
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
 
   // misses of the oldest request
@@ -379,9 +380,9 @@ module tmu_fill_engine
     end
   end
 
-  // Both L2 handshake outputs take the synchronized reset directly, so they
-  // fall with it instead of at the next edge.
-  assign l2_req_valid = request_valid & rst_n;
+  // Both L2 handshake outputs take the synchronizer's last stage, so they
+  // fall with the reset instead of at the next edge.
+  assign l2_req_valid = request_valid & port_rst_n;
   assign l2_req_addr  = {request_address[request_read], 5'd0};
 
   // ==========================================================================
@@ -395,7 +396,7 @@ module tmu_fill_engine
   logic head_generation;
   logic [3:0] deliver;
 
-  assign l2_rd_ready = rd_ready_q & rst_n;
+  assign l2_rd_ready = rd_ready_q & port_rst_n;
   assign line_fire   = l2_rd_valid & l2_rd_ready;
 
   tmu_read_tracker u_tracker (

@@ -8,6 +8,7 @@ module tmu_output_fifo
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             push,
   input  logic [SMP_W-1:0] push_data,
@@ -107,9 +108,9 @@ module tmu_output_fifo
     end
   end
 
-  // The synchronized reset clears the port at once, because both valid
-  // registers only clear at the next edge.
-  assign smp_valid = (stored | sample_valid) & rst_n;
+  // The synchronizer's last stage clears the port as the reset falls,
+  // because both valid registers clear only at the next edge.
+  assign smp_valid = (stored | sample_valid) & port_rst_n;
   assign smp_data  = stored ? head : sample;
   assign taken     = smp_valid & smp_ready;
   assign empty     = ~smp_valid;

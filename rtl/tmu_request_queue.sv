@@ -8,6 +8,7 @@ module tmu_request_queue
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   // intake
@@ -38,9 +39,9 @@ module tmu_request_queue
   logic [PTR_W-1:0] occupancy_next;
   logic             ready_q;
 
-  // The synchronized reset clears the port at once, because ready_q only
-  // clears at the next edge.
-  assign req_ready = ready_q & rst_n;
+  // The synchronizer's last stage clears the port as the reset falls,
+  // because ready_q clears only at the next edge.
+  assign req_ready = ready_q & port_rst_n;
   assign accepted  = req_valid & req_ready;
 
   // ==========================================================================

@@ -7,7 +7,8 @@ module tmu_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic port_rst_n
 );
 
   // These two stages are the only flip-flops kept out of the scan chains,
@@ -27,5 +28,9 @@ module tmu_reset_sync (
 
   // Capture in test mode takes the reset straight from its port.
   assign sync_rst_n = test_mode ? async_rst_n : stage2;
+
+  // The handshake ports are gated by the last stage itself, which falls with
+  // the reset, so that test mode opens no path from the reset port to them.
+  assign port_rst_n = stage2;
 
 endmodule

@@ -4,8 +4,7 @@
 // ============================================================================
 
 module tmu_sync #(
-  parameter int          WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,8 +17,8 @@ module tmu_sync #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      stage1 <= '0;
+      stage2 <= '0;
     end else begin
       stage1 <= async_in;
       stage2 <= stage1;
