@@ -53,6 +53,9 @@ Port                Dir   Bits   Clock    Budget    Function
 ``scan_out``        out   9      shift    50%       chain outputs
 ==================  ====  =====  =======  ========  ====================================
 
+``req_ready`` and ``l2_rd_ready`` come from a flip-flop gated by the last
+stage of the core reset synchronizer, with no path from an input.
+
 The supplies are ``VDD`` and ``VSS`` for the core and ``VDD_SENSE`` for the
 sensor alone. In shift mode both clocks run at 10 ns and the scan budgets are
 50% of that period.
@@ -296,11 +299,13 @@ an APB access around a core reset     An access in progress at any time from the
 an APB reset during an access         The core performs the access or drops it (order
                                       free). No register changes without a bus write.
 
-an APB access just after an APB       After ``presetn`` rises, the bridge holds
-reset                                 ``apb_pready`` low until it has sampled the core's
-                                      reset status, so an access that starts in the
-                                      first two ``pclk`` periods after the APB reset
-                                      ends waits up to two ``pclk`` periods longer.
+an APB access just after an APB       The bridge neither starts nor answers an access
+reset                                 before the fifth ``pclk`` edge after ``presetn``
+                                      rises, when both stages of its core status
+                                      synchronizer hold a sample taken after the APB
+                                      reset. ``apb_pready`` stays low until then, so an
+                                      access started at once after the reset takes two
+                                      ``pclk`` periods longer.
 
 a write of ``CTRL[0] = 1`` during     Requests accepted before ``req_ready`` falls
 traffic                               finish their lookups normally, with fills as
