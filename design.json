@@ -87,7 +87,8 @@
       "+test=invalidate +seed=7",
       "+test=core_reset +seed=8",
       "+test=apb_reset +seed=9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=reset_phases +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

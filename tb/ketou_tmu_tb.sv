@@ -37,6 +37,34 @@ module ketou_tmu_tb;
   initial
     forever #5ns pclk = ~pclk;
 
+  // Reset falls are kept this far from every edge of both clocks
+  localparam int EDGE_MARGIN_PS = 25;
+
+  function automatic bit near_edge(longint time_ps);
+    longint period_ps;
+    longint clk_offset;
+    longint pclk_offset;
+    period_ps   = longint'(clk_low_ps + clk_high_ps);
+    clk_offset  = time_ps % period_ps;
+    pclk_offset = time_ps % 5000;
+    return clk_offset < EDGE_MARGIN_PS || clk_offset > period_ps - EDGE_MARGIN_PS
+        || (clk_offset > clk_low_ps - EDGE_MARGIN_PS && clk_offset < clk_low_ps + EDGE_MARGIN_PS)
+        || pclk_offset < EDGE_MARGIN_PS || pclk_offset > 5000 - EDGE_MARGIN_PS;
+  endfunction
+
+  // $realtime is copied to a variable first, because in an expression the
+  // simulator truncates it to whole nanoseconds.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic between_edges();
+    while (near_edge(now_ps()))
+      #(EDGE_MARGIN_PS * 1ps);
+  endtask
+
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -1107,6 +1135,7 @@ module ketou_tmu_tb;
     end
 
     // INVALIDATE while the reset sweep runs
+    between_edges();
     rst_n = 1'b0;
     #40ns;
     rst_n = 1'b1;
@@ -1156,6 +1185,7 @@ module ketou_tmu_tb;
   // ==========================================================================
 
   task automatic core_reset_pulse(input realtime length);
+    between_edges();
     rst_n = 1'b0;
     #(length);
     rst_n = 1'b1;
@@ -1217,6 +1247,7 @@ module ketou_tmu_tb;
         stimulus.push_back(random_request(frame, 5));
       repeat (200 + $urandom_range(200)) @(posedge clk);
       #($urandom_range(9999) * 1ps);
+      between_edges();
       presetn = 1'b0;
       #(40.0 + $urandom_range(20));
       presetn = 1'b1;
@@ -1268,6 +1299,7 @@ module ketou_tmu_tb;
         begin
           if (offset > 0)
             #(offset);
+          between_edges();
           reset_start = $realtime;
           if (kind != 1)
             rst_n = 1'b0;
@@ -1372,6 +1404,297 @@ module ketou_tmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: reset falls at every clock phase and release orders
+  // ==========================================================================
+
+  string judge_test   = "";
+  int    judge_phase  = 0;
+  bit    judge_core   = 0;
+  bit    judge_apb    = 0;
+  int    core_edges_low;
+  int    apb_edges_low;
+  int    point_misses;
+  string point_ports;
+  int    port_misses [string];
+
+  function automatic void reset_miss(input string port, input int edge_number);
+    point_misses++;
+    point_ports = {point_ports, $sformatf(" %s at edge %0d", port, edge_number)};
+    port_misses[port] = port_misses.exists(port) ? port_misses[port] + 1 : 1;
+  endfunction
+
+  // One line for each missed point, printed even past the failure limit
+  function automatic void point_failed(input string text);
+    fail(text);
+    if (errors > 30)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void close_point(input string reset_name, input string unit);
+    if (point_misses > 0)
+      point_failed($sformatf("%s: %s fell %0d ps after a rising %s edge, high:%s",
+                             judge_test, reset_name, judge_phase, unit, point_ports));
+  endfunction
+
+  // Every edge while the reset is low, the first one included
+  always @(posedge clk)
+    if (judge_core && !rst_n) begin
+      core_edges_low++;
+      if (req_ready !== 1'b0)
+        reset_miss("req_ready", core_edges_low);
+      if (smp_valid !== 1'b0)
+        reset_miss("smp_valid", core_edges_low);
+      if (l2_req_valid !== 1'b0)
+        reset_miss("l2_req_valid", core_edges_low);
+      if (l2_rd_ready !== 1'b0)
+        reset_miss("l2_rd_ready", core_edges_low);
+    end
+
+  always @(posedge pclk)
+    if (judge_apb && !presetn) begin
+      apb_edges_low++;
+      if (apb_pready !== 1'b0)
+        reset_miss("apb_pready", apb_edges_low);
+    end
+
+  function automatic string miss_list();
+    string text;
+    text = "";
+    foreach (port_misses[port])
+      text = {text, $sformatf(" %s %0d", port, port_misses[port])};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // A sample, an L2 read and a request all waiting when rst_n falls
+  task automatic core_phase_point(input int frame, input int phase_ps, input int index,
+                                  output bit missed);
+    int waited;
+    bit ready;
+    set_backpressure(0);
+    stimulus.push_back(tile_request(frame, 0, 0));
+    wait_idle(20);
+
+    // Stall the sample port and the L2 request port behind a miss
+    smp_stall_pct    = 100;
+    l2_req_stall_pct = 100;
+    for (int i = 0; i < 3; i++)
+      stimulus.push_back(tile_request(frame, 0, 0));
+    stimulus.push_back(tile_request(frame, 1 + index % 2, 1 + index % 3));
+    for (int i = 0; i < 40; i++)
+      stimulus.push_back(tile_request(frame, 0, 0));
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(phase_ps * 1ps);
+      waited++;
+      ready = req_valid && req_ready && smp_valid && !smp_ready && l2_req_valid && !l2_req_ready
+              && l2_rd_ready && !near_edge(now_ps());
+    end while (!ready && waited < 200);
+    if (!ready)
+      fail($sformatf("%s: no cycle with a request, a sample and an L2 read waiting at phase %0d ps",
+                     judge_test, phase_ps));
+
+    judge_phase = phase_ps;
+    point_misses = 0;
+    point_ports = "";
+    core_edges_low = 0;
+    judge_core = 1;
+    rst_n = 1'b0;
+    #(40ns + $urandom_range(20) * 1ns);
+    rst_n = 1'b1;
+    judge_core = 0;
+    close_point("rst_n", "clk");
+    missed = point_misses > 0;
+    if (core_edges_low < 8)
+      fail($sformatf("%s: only %0d clk edges judged in the reset", judge_test, core_edges_low));
+
+    stimulus.delete();
+    set_backpressure(0);
+    wait_idle();
+  endtask
+
+  // presetn falls in the last pclk period of a THROTTLE write
+  task automatic apb_phase_point(input realtime length, input int phase_ps, input logic [7:0] value,
+                                 output bit missed, output bit covered);
+    logic [31:0] read_data;
+    bit          error;
+    bit          completed;
+    realtime     start_time;
+    realtime     end_time;
+    realtime     setup_time;
+    realtime     fall_time;
+    logic [7:0]  previous;
+    previous = model_throttle;
+    point_misses = 0;
+    point_ports = "";
+
+    fork
+      u_apb.access(1, REG_THROTTLE, {24'd0, value}, read_data, error, completed, start_time, end_time);
+      begin
+        @(posedge pclk);
+        setup_time = $realtime;
+        #(length - 10.0ns + phase_ps * 1ps);
+        between_edges();
+        fall_time = $realtime;
+        judge_phase = int'((fall_time - setup_time - length + 10.0) * 1000.0);
+        apb_edges_low = 0;
+        judge_apb = 1;
+        presetn = 1'b0;
+        #(40ns + $urandom_range(10) * 1ns);
+        presetn = 1'b1;
+        judge_apb = 0;
+      end
+    join
+    close_point("presetn", "pclk");
+    missed = point_misses > 0;
+    covered = !completed;
+    if (completed && error)
+      fail($sformatf("%s: THROTTLE write returned PSLVERR with presetn alone", judge_test));
+
+    // The core performs the write or drops it
+    #30ns;
+    reg_read(REG_THROTTLE, read_data);
+    if (read_data === {24'd0, value})
+      model_throttle = value;
+    else if (read_data !== {24'd0, previous} || (completed && !error))
+      fail($sformatf("%s: THROTTLE reads %h after presetn fell %0d ps into the last period, written %h over %h",
+                     judge_test, read_data, judge_phase, value, previous));
+  endtask
+
+  // Both resets low, presetn released first, a THROTTLE write at once, and
+  // rst_n released at an offset from presetn
+  task automatic release_point(input int delay_cycles, input realtime rst_offset, output bit missed);
+    logic [31:0] read_data;
+    bit          error;
+    bit          completed;
+    realtime     start_time;
+    realtime     end_time;
+    logic [31:0] throttle;
+    between_edges();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #200ns;
+    @(posedge pclk);
+
+    // presetn rises 1 ns after a pclk edge, 20 ns on
+    fork
+      begin
+        #(21.0ns + rst_offset);
+        rst_n = 1'b1;
+      end
+      begin
+        #21ns;
+        presetn = 1'b1;
+        repeat (delay_cycles)
+          @(posedge pclk);
+        u_apb.access(1, REG_THROTTLE, 32'h5A, read_data, error, completed, start_time, end_time);
+      end
+    join
+
+    repeat (20)
+      @(posedge clk);
+    reg_read(REG_THROTTLE, throttle);
+    missed = !completed || (error ? throttle !== 32'h04 : throttle !== 32'h5A);
+    if (!completed)
+      fail($sformatf("%s: THROTTLE write %0d cycles after presetn never completed", judge_test, delay_cycles));
+    else if (missed)
+      point_failed($sformatf("%s: THROTTLE write %0d cycles after presetn, rst_n %0.1f ns after presetn, completed with PSLVERR %0d and THROTTLE reads %h",
+                     judge_test, delay_cycles, rst_offset, error, throttle));
+    if (completed && !error)
+      model_throttle = 8'h5A;
+    if (throttle === 32'h5A)
+      model_throttle = 8'h5A;
+  endtask
+
+  task automatic test_reset_phases();
+    int          frame;
+    int          period_ps;
+    int          points;
+    int          missed_points;
+    int          covered_points;
+    bit          missed;
+    bit          covered;
+    logic [31:0] read_data;
+    bit          error;
+    bit          completed;
+    realtime     start_time;
+    realtime     end_time;
+    realtime     length;
+    string       summary [$];
+    int          total_missed = 0;
+    probe_in_reset = 1;
+    set_latency(1, 4);
+    frame = new_frame(3, 3, 0, 8, 0);
+    period_ps = clk_low_ps + clk_high_ps;
+
+    // rst_n falls at ten phases of clk, twice each
+    judge_test = "core reset phases";
+    port_misses.delete();
+    missed_points = 0;
+    points = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 0; k < 10; k++) begin
+        core_phase_point(frame, (period_ps * (2 * k + 1)) / 20, points, missed);
+        missed_points += int'(missed);
+        total_missed += int'(missed);
+        points++;
+      end
+    summary.push_back($sformatf("%s: %0d of %0d falls missed, edges high:%s",
+                                judge_test, missed_points, points, miss_list()));
+    $display("BENCH note: %s", summary[$]);
+    check_registers("after the core reset phases");
+
+    // presetn falls at eight phases of the last pclk period of a write
+    judge_test = "APB reset phases";
+    port_misses.delete();
+    missed_points = 0;
+    covered_points = 0;
+    points = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 0; k < 8; k++) begin
+        int phase_ps;
+        phase_ps = 600 + 1200 * k + 100 * pass;
+        if (phase_ps > 4800 && phase_ps < 5200)
+          phase_ps += 400;
+        u_apb.access(1, REG_THROTTLE, 32'h30 + k, read_data, error, completed, start_time, end_time);
+        if (completed && !error)
+          model_throttle = 8'(32'h30 + k);
+        length = end_time - start_time;
+        apb_phase_point(length, phase_ps, 8'(8'h60 + 16 * pass + k), missed, covered);
+        missed_points += int'(missed);
+        total_missed += int'(missed);
+        covered_points += int'(covered);
+        points++;
+      end
+    summary.push_back($sformatf("%s: %0d of %0d falls missed, %0d fell before completion, edges high:%s",
+                                judge_test, missed_points, points, covered_points, miss_list()));
+    $display("BENCH note: %s", summary[$]);
+    if (covered_points < points / 2)
+      fail($sformatf("%s: only %0d of %0d falls came before the write completed", judge_test, covered_points, points));
+    check_registers("after the APB reset phases");
+
+    // rst_n released from 20 ns before to 70 ns after presetn
+    judge_test = "release order";
+    port_misses.delete();
+    missed_points = 0;
+    points = 0;
+    probe_in_reset = 0;
+    for (int delay_cycles = 0; delay_cycles < 3; delay_cycles++)
+      for (int step = 0; step <= 30; step++) begin
+        release_point(delay_cycles, -20.0ns + step * 3.0ns, missed);
+        missed_points += int'(missed);
+        total_missed += int'(missed);
+        points++;
+      end
+    summary.push_back($sformatf("%s: %0d of %0d writes missed", judge_test, missed_points, points));
+    $display("BENCH note: %s", summary[$]);
+    check_registers("after the release order sweep");
+
+    if (total_missed > 0)
+      $error("reset_phases: %0d falls or writes missed; %s; %s; %s", total_missed, summary[0], summary[1], summary[2]);
+  endtask
+
+  // ==========================================================================
   // Test: vectors from the Python reference model
   // ==========================================================================
 
@@ -1472,6 +1795,7 @@ module ketou_tmu_tb;
       "invalidate":  test_invalidate();
       "core_reset":  test_core_reset();
       "apb_reset":   test_apb_reset();
+      "reset_phases": test_reset_phases();
       "vectors":     test_vectors();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

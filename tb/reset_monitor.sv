@@ -35,9 +35,10 @@ module reset_monitor (
     end
   end
 
-  // A synchronous reset has acted once an edge has seen it, and the
-  // two-stage release keeps the logic in reset for two more edges.
-  assign held      = seen && (edges_out_of_reset <= 2);
+  // The reset is asserted asynchronously, so the outputs are judged from the
+  // first edge after it falls. The two-stage release keeps the logic in
+  // reset for two more edges.
+  assign held      = seen && (!reset_n || edges_out_of_reset <= 2);
   assign armed     = seen;
   assign edges_out = edges_out_of_reset;
 
