@@ -410,6 +410,18 @@ module ketou_tmu_tb;
     end
   endtask
 
+  // The header tag sweep runs for a few hundred cycles after a core reset,
+  // and STATUS reads SWEEP_BUSY until it ends.
+  task automatic wait_sweep();
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[3])
+        return;
+    end
+    fail("the header tag sweep never ended after a core reset");
+  endtask
+
   task automatic set_backpressure(input int percent);
     req_gap_pct      = percent;
     smp_stall_pct    = percent;
@@ -1642,6 +1654,7 @@ module ketou_tmu_tb;
     summary.push_back($sformatf("%s: %0d of %0d falls missed, edges high:%s",
                                 judge_test, missed_points, points, miss_list()));
     $display("BENCH note: %s", summary[$]);
+    wait_sweep();
     check_registers("after the core reset phases");
 
     // presetn falls at eight phases of the last pclk period of a write
@@ -1688,6 +1701,7 @@ module ketou_tmu_tb;
       end
     summary.push_back($sformatf("%s: %0d of %0d writes missed", judge_test, missed_points, points));
     $display("BENCH note: %s", summary[$]);
+    wait_sweep();
     check_registers("after the release order sweep");
 
     if (total_missed > 0)
