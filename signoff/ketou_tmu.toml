@@ -123,7 +123,7 @@ reason = "APB toggle handshake between pclk and clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+from   = ["u_apb_reset.port_rst_n", "u_core_reset.port_rst_n"]
 reason = "each side of the bridge clears its handshake while the other domain is in reset"
 
 [[crossing]]
