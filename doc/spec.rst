@@ -33,53 +33,52 @@ tile rows, so it needs at most one tile from each slice. A slice does
 not know its index, and one abstract serves all four copies.
 
 The size is given in the next table. The first estimate came from the
-Ketou-TMU requirements, section 3. The plan is now the count after detailed
-placement, before the clock tree and hold repair, of release 1.2's build,
-run clean_rebuild_6. Synthesis is the flow's flat synthesis of the same
-run, and growth is the change from synthesis to placement. Macros are not
-counted as cells.
+Ketou-TMU requirements, section 3. The plan is the count after detailed
+placement, before the clock tree and hold repair, of run top_reset_1.
+Synthesis is the flow's flat synthesis of the same run, and growth is the
+change from synthesis to placement. Macros are not counted as cells.
 
 =========================  ========  =========  ========  ========
 Item                       First     Synthesis  Placed    Growth
                            estimate             (plan)
 =========================  ========  =========  ========  ========
 cells per slice            24,000    14,831     15,079    +1.7%
-top's own cells            17,000    21,336     22,769    +6.7%
-unit                       113,000   80,660     83,085    +3.0%
+top's own cells            17,000    21,408     23,018    +7.5%
+unit                       113,000   80,732     83,334    +3.2%
 SRAMs                      34        34         34        .
 =========================  ========  =========  ========  ========
 
 Placement changes the count little, and the spare cells inserted after
 global placement (285 in the slice, 270 in the top) are counted in it. The
-clock tree, hold repair and the ECO rounds take the slice to 20,615 cells
-and the top to 27,446 in the final layouts of the same run.
+clock tree, hold repair and the ECO rounds take the slice to 20,633 cells
+and the top to 27,775 in the final layouts of the same run.
 
 The cells of each unit are given in the next two tables. They come from the
-Ketou-TMU Unit Cell Counts, a synthesis of release 1.2's RTL with the flow's
-own scripts and settings in which every module that a level instantiates
-keeps its boundary, beside the placed databases of run clean_rebuild_6.
+Ketou-TMU Unit Cell Counts, a synthesis of the RTL of run top_reset_1 with
+the flow's own scripts and settings in which every module that a level
+instantiates keeps its boundary, beside the placed databases of the same run.
 Its flat runs give that run's flat counts exactly. Because no
 logic is optimized across a unit boundary and each unit is mapped alone, the
-sum of the units lies 6.1% above the flat count at the top and 0.7% above it
+sum of the units lies 9.5% above the flat count at the top and 0.7% above it
 in the slice. Release 1.1's counts are given beside them.
 
 =======================  =================================  ======  ==========  ==========
 Unit                     Instance                           Cells   Area (um2)  Cells 1.1
 =======================  =================================  ======  ==========  ==========
-``tmu_bilinear_filter``  ``u_filter_y``, ``u_filter_cb``,   6,873   832.4       8,907
-                         ``u_filter_cr``, 2,291 each
-``tmu_fill_engine``      ``u_fill_engine``, with the two    4,145   538.8       4,145
+``tmu_bilinear_filter``  ``u_filter_y``, ``u_filter_cb``,   7,527   898.0       8,907
+                         ``u_filter_cr``, 2,509 each
+``tmu_fill_engine``      ``u_fill_engine``, with the two    4,161   534.7       4,145
                          header SRAMs
-``tmu_request_queue``    ``u_request_queue``                3,377   701.2       3,377
-``tmu_lookup_stage``     ``u_lookup_stage``                 3,376   418.9       3,436
-``tmu_return_crossbar``  ``u_return_crossbar``              2,151   264.9       2,531
-``tmu_output_fifo``      ``u_output_fifo``                  1,231   243.0       1,231
-``tmu_register_bank``    ``u_register_bank``                705     90.6        678
-other units              APB bridges, issue control,        772     99.1        772
+``tmu_request_queue``    ``u_request_queue``                3,456   698.2       3,377
+``tmu_lookup_stage``     ``u_lookup_stage``                 3,390   422.7       3,436
+``tmu_return_crossbar``  ``u_return_crossbar``              2,082   256.0       2,531
+``tmu_output_fifo``      ``u_output_fifo``                  1,233   245.6       1,231
+``tmu_register_bank``    ``u_register_bank``                736     93.7        678
+other units              APB bridges, issue control,        848     107.4       772
                          sensor interface, reset
                          synchronizers, top-level logic
-sum of units                                                22,630  3,188.9     25,077
-flat synthesis                                              21,336  3,042.0     24,106
+sum of units                                                23,433  3,256.3     25,077
+flat synthesis                                              21,408  3,044.9     24,106
 =======================  =================================  ======  ==========  ==========
 
 The slice's units are listed below.
@@ -127,8 +126,8 @@ the twelve pixels from one of four slices. The output FIFO holds sixteen
 Release 1.2 took back area at both levels without a change of function: the
 filters' expanded form, the decoder's nibble pointer and shared field
 shifter, the quad selects' shared byte selects and the payload buffer's full
-flag. Each change was measured by unit, and the tables above are those of
-release 1.2.
+flag. Each change was measured by unit. The tables above are those of run
+top_reset_1, whose RTL keeps these changes.
 
 2 Function
 ==========
@@ -451,8 +450,8 @@ the 10 um limit.
 
 The sizes are derived in the table below, first as planned, then from the
 first synthesis (run slice_place_1) as built until release 1.1, and from
-release 1.2's synthesis with its spare clusters (run clean_rebuild_6),
-which the flow uses now.
+release 1.2's synthesis with its spare clusters, which the flow uses and
+run top_reset_1 builds.
 
 =====================  ==========================================  ==========  ==========  ==========
 Quantity               Derivation                                  Planned     1.1         1.2
@@ -485,7 +484,7 @@ pins. The top's own logic was planned at 17,000 cells, about 2,465 um2 or 23%
 of the spine's rows once the header SRAMs and the sensor's keep-out are taken
 out. It placed at 24,513 cells and 3,884 um2, 43.1% of the spine's rows (run
 clean_rebuild_1), and with release 1.2's filters and spare cells at
-3,494 um2 (run clean_rebuild_6), so the SRAMs still set the spine's height. The 300 L2 pins
+3,521 um2 (run top_reset_1), so the SRAMs still set the spine's height. The 300 L2 pins
 at the spine's west end take 0.167 um each on the 50 um edge, or
 0.33 um on each of M4 and M6. From west to east the spine holds the L2
 interface and fill engine, the header SRAMs, the payload bus drivers, the sensor
@@ -718,8 +717,8 @@ cluster's mix differs from the table above or a register lies farther than
 15 Status of figures
 ====================
 
-Cell counts, areas, the outline, timing, power and IR drop of release 1.2
-are those of its build, run clean_rebuild_6, and the unit tables of
-section 1 those of the unit cell report. The hit latency and throughput
-come from the bench's workload run. Figures that rest on the fake SRAMs,
-or on the slice's abstract and estimated views, are estimates.
+Cell counts, areas, the outline, timing, power and IR drop are those of
+run top_reset_1, and the unit tables of section 1 those of the unit cell
+report. The hit latency and throughput come from the bench's workload run.
+Figures that rest on the fake SRAMs, or on the slice's abstract and
+estimated views, are estimates.
