@@ -43,9 +43,10 @@ top_place_3         265f892  detail place     -95.8     -656.4       +8.6       
 top_place_4         3f729db  detail place      +8.1        0.0       +9.0         .      .      3,572.0
 top_place_5         61d668a  detail place      +5.0        0.0      +10.2         .      .      3,526.8
 top_place_6         .        detail place     +14.2        0.0      +11.6         .      .      3,546.2
-candidate_2         265f892  ECO (stopped)     -2.5          .          .         .      .            .
+candidate_2         265f892  ECO stopped      -2.5          .          .         .      .            .
 clean_rebuild_6     4e6c19b  sign-off        +22.6        0.0      +10.7         0      0      4,139.3
 clean_rebuild_7     c7ac6a6  sign-off        +22.6        0.0      +10.7         0      0      4,139.3
+top_reset_1         46c7ed1  sign-off        +19.7        0.0       +7.6         0      0      4,171.3
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -87,4 +88,6 @@ mutants_2           mutation testing of release 1.2's RTL: both levels pass both
 clean_rebuild_6     release 1.2's first build from a clean checkout: stopped at the slice's record check against release 1.1's figures; both levels recorded; slice SIGNOFF PASS, the top's gate-level run of test=invalidate,seed=7 fails on a bench race; two script faults found and fixed
 clean_rebuild_7     make signoff in one go from a clean checkout of c7ac6a6: exit 0 in 2 h 10 min, slice SIGNOFF PASS, top SIGNOFF OPEN on the one listed gate-level run, every project check and the hand-off checks pass; release 1.2
 filter_checks       the expanded filter against the model's formula and proved equal to release 1.1's filter; both checks fail on two broken copies
+reset_faults        the handshake outputs in a reset and the APB bridge after an APB reset: the bench run reset_phases fails before the RTL fix and passes after it
+top_reset_1         both levels rebuilt for the reset fix; slice SIGNOFF PASS, top passes every check of layout and function; the SLVT check on both levels; the project checks and hand-off views
 ==================  ===============================================================

@@ -12,19 +12,19 @@ ketou_tmu,bench_throttled_samples_per_cycle_interval1,1
 ketou_tmu,bench_throttled_samples_per_cycle_interval255,0.003
 ketou_tmu,bench_throttled_samples_per_cycle_interval3,0.333
 ketou_tmu,bench_throttled_samples_per_cycle_interval5,0.2
-ketou_tmu,cell_area_um2,4139.26
+ketou_tmu,cell_area_um2,4171.27
 ketou_tmu,core_area_um2,47903.6
 ketou_tmu,die_area_um2,48830.6
-ketou_tmu,excepted_endpoints,1650
+ketou_tmu,excepted_endpoints,1654
 ketou_tmu,exceptions,24
-ketou_tmu,hold_slack_ns,0.010704
+ketou_tmu,hold_slack_ns,0.007601
 ketou_tmu,max_delays_ns,0.943
 ketou_tmu,period_ns,0.943
-ketou_tmu,power_mw,243.117
-ketou_tmu,setup_slack_ns,0.022577
-ketou_tmu,synth_cells,21336
-ketou_tmu,timed_endpoints,20226
-ketou_tmu,wire_length_um,280671
+ketou_tmu,power_mw,243.298
+ketou_tmu,setup_slack_ns,0.019683
+ketou_tmu,synth_cells,21408
+ketou_tmu,timed_endpoints,20234
+ketou_tmu,wire_length_um,284084
 tmu_slice,cell_area_um2,2954.81
 tmu_slice,core_area_um2,8540.73
 tmu_slice,die_area_um2,8948.85
