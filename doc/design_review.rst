@@ -135,5 +135,5 @@ R15   The toggle and the reset status of one    high      Each side synchronizes
 .. |run-slice-synth|      replace:: run slice_place_1 (synthesis)
 .. |run-slice-place|      replace:: run slice_place_1
 .. |run-top-place|        replace:: run top_place_2
-.. |run-flat-timing|      replace:: flat timing of run clean_rebuild_6 (boundary hold at least 47.3 ps at FF, no slice budget missed)
-.. |run-top-signoff|      replace:: the top's sign-off ir item, run clean_rebuild_6 (passes, VDD 1.483%)
+.. |run-flat-timing|      replace:: flat timing of run top_reset_1 (boundary hold at least 52.6 ps at FF, no slice budget missed)
+.. |run-top-signoff|      replace:: the top's sign-off ir item, run top_reset_1 (passes, VDD 1.483%)
