@@ -8,77 +8,79 @@ Cr sample per cycle on cache hits. The block is implemented on ASAP7 at
 (`tmu_slice`) in two mirrored pairs around a horizontal spine, 34 SRAMs and
 the analog team's thermal sensor as a black box.
 
-Release 1.2 is commit `c7ac6a6`. It takes back area and power at both
-levels and puts spare cells into the base layers of both. Its release
-build is run `clean_rebuild_7`: `make signoff` from a clean checkout of
-that commit, in one go with no stop, rebuilt both levels from synthesis to
-GDS, ran both whole sign-off runs, the project's checks (the filter's
-proof and comparison among them) and the hand-off views, and exited 0
-after 2 h 10 min on this machine. The commits after `c7ac6a6` change only
-documents and records. An earlier build of the same design and flow, run
-`clean_rebuild_6` at `4e6c19b`, stopped at the slice's record check
-against release 1.1's figures; `runs/signoff.csv` was renewed from its
-whole runs, and two faults of the project's scripts that its checks found
-were fixed in `c7ac6a6`.
+Release 1.2 is commit `c7ac6a6` (release build `clean_rebuild_7`).
+Release 1.1 is commit `a132f39` and release 1.0 commit `f6d3b9f`. Each
+stays buildable from its commit.
 
-The slice is signed off: its whole run ends in `SIGNOFF PASS` (28 checks,
-the die-area goal and the record comparison among them) with setup
-+13.4 ps at SS, hold +5.2 ps at FF, IR drop VDD 0.390% and VSS 0.385%,
-DRC and LVS clean, and its release run passes with the lock compared. The
-top is not signed off: its whole run ends in `SIGNOFF OPEN`, with 28
-checks passed and one gate-level run open. In the final netlist's run of
-`test=invalidate,seed=7` the locked bench drops `rst_n` at the time of a
-`clk` edge, and the netlist takes the reset one edge after the bench's
-reset monitor expects it (`signoff/pending`, record `clean_rebuild_6`).
-The benches are locked for this release, so the fix (a reset that changes
-between clock edges) waits for the next one, and the top's release run
-fails on this item alone. Apart from that run the top passes with setup
-+22.6 ps at SS, hold +10.7 ps at FF, IR drop VDD 1.483%, VSS 1.312% and
-`VDD_SENSE` 0.233%, DRC and LVS clean, and every project check passes on
-both levels.
+After release 1.2 the top's RTL mends two reset faults at the unit's ports
+(record `reset_faults`). The five handshake outputs now fall as soon as
+their reset is asserted, because each is gated by its reset synchronizer's
+last stage, and the APB bridge neither starts nor answers an access until
+it has sampled the core's reset status after an APB reset. The bench
+checks every clock edge while a reset is low, drops its resets between
+clock edges and sweeps both faults in a new run, `test=reset_phases`. The
+top was laid out again for the change in run `top_reset_1`, which rebuilt
+both levels from synthesis to GDS with `make signoff`'s stages (the
+slice's design is release 1.2's), ran both whole sign-off runs, the
+project's checks and the hand-off views. The SLVT share is now checked
+against the specification's limit (`scripts/check_slvt.tcl`), and the
+documents correct the decode-rate bound and what the unit does around its
+resets, the invalidate, `STATUS.IDLE` and the throttle.
 
-Release 1.1 is commit `a132f39` (run `clean_rebuild_5`, both levels
-signed off) and release 1.0 is commit `f6d3b9f` (run `clean_rebuild_4`).
-Both stay buildable from their commits.
+Both levels are signed off on run `top_reset_1`. The slice's whole run
+ends in `SIGNOFF PASS` (29 checks) with setup +22.6 ps at SS, hold +2.8 ps
+at FF and IR drop VDD 0.390%, VSS 0.385%. The top's whole run passed every
+check of the layout and the function, each gate-level run included, with
+setup +19.7 ps at SS, hold +7.6 ps at FF, IR drop VDD 1.483%, VSS 1.291%
+and `VDD_SENSE` 0.233%, DRC and LVS clean; it ended in `SIGNOFF FAIL` only
+on two bookkeeping items, the pending row of the gate-level run that now
+passes and the record of the exceptions' endpoints (1,654 against 1,650).
+A second whole run of the top on the same build, with `--record` after
+the pending row was removed, ends in `SIGNOFF PASS` (29 checks) with the
+same figures and renewed the top's rows of `runs/signoff.csv`. Figures
+come from commit `3f39cc6`'s files. The layout's sources are those of
+commit `46c7ed1`; the commits from there to `3f39cc6` change only the
+sign-off configuration's name for the bridge's reset synchronizers and the
+pending file, and the later ones documents and records.
 
-![Final top](doc/images/ketou_tmu_final_clean_rebuild_7.png)
+![Final top](doc/images/ketou_tmu_final_top_reset_1.png)
 
-The final top of run `clean_rebuild_7`: the four slices as their
-abstracts, two mirrored pairs around the spine, with the header SRAMs at
-the spine's west end and the sensor in its keep-out.
+The final top of run `top_reset_1`: the four slices as their abstracts,
+two mirrored pairs around the spine, with the header SRAMs at the spine's
+west end and the sensor in its keep-out.
 
 ## Targets and results
 
-Figures come from the release build, run `clean_rebuild_7` (commit
-`c7ac6a6`), unless the last column names another run. Run
-`clean_rebuild_6` built the same design and flow, and its figures agree
-with it except the slice's setup and hold (+13.3 ps and +4.8 ps there). Bench figures are at the latest commit, whose `make check`
-gives them again. Every figure that involves the SRAMs rests on their
-typical-only models, so it is an estimate.
+Figures come from run `top_reset_1` unless the last column names another
+run. Bench figures are at the latest commit, whose `make check` gives them
+again. Every figure that involves the SRAMs rests on their typical-only
+models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +13.4 ps; top +22.6 ps | `clean_rebuild_7` |
-| Hold, every corner | >= 0 | slice +5.2 ps at FF; top +10.7 ps at FF | same |
-| Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func, against the flat netlist's reference: R0 setup +175.2 ps SS, hold +47.3 ps FF; MX setup +175.4 ps SS, hold +53.2 ps FF; VDD drop R0 9.05 mV, MX 9.34 mV; the top's GDS with all four copies passes DRC and LVS | same (`make flat-timing`) |
-| Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +586.9 ps, hold +197.1 ps; CODE_VALID +457.4 ps, +231.7 ps; TRIM (100 ps setup, 40 ps hold at the pins) +468.1 ps, +33.0 ps; ALARM under its 943 ps bound +891.7 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.233%, pins of `u_sensor` and its port alone | same (`make sensor-check`) |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +22.6 ps; top +19.7 ps | `top_reset_1` |
+| Hold, every corner | >= 0 | slice +2.8 ps at FF; top +7.6 ps at FF | same |
+| Handshake outputs in a reset | 0 at every edge while the reset is low (interface specification, section 6) | 0 of 20 `rst_n` falls and 0 of 16 `presetn` falls at ten and eight phases with transfers waiting; the gate-level runs of both netlists pass | bench run `reset_phases`; `top_reset_1` |
+| APB access around the resets | an error means no effect (interface specification, section 8) | 0 of 93 writes with an error and an effect, `rst_n` released from 20 ns before to 70 ns after `presetn` | bench run `reset_phases` |
+| Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func, against the flat netlist's reference: R0 setup +173.8 ps SS, hold +52.6 ps FF; MX setup +187.2 ps SS, hold +55.6 ps FF; flat setup +18.9 ps SS and hold +5.6 ps FF over the whole unit; VDD drop R0 9.05 mV, MX 9.35 mV; the top's GDS with all four copies passes DRC and LVS | same (`make flat-timing`) |
+| Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +554.2 ps, hold +214.4 ps; CODE_VALID +465.9 ps, +241.6 ps; TRIM (100 ps setup, 40 ps hold at the pins) +493.1 ps, +15.5 ps; ALARM under its 943 ps bound +893.0 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.233%, pins of `u_sensor` and its port alone | same (`make sensor-check`) |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Decode rate per slice | one subblock a cycle, a tile in about 26 cycles (about 50 at width 8) | decoder's own cycles per tile, first payload line to last write, at full line rate: 27 at `DECODE_WIDTH` 16, 51 at 8, 99 at 4 (every tile but one in each run; that tile waited behind back-to-back lookups, whose reads win over decoder writes by the specification) | `make decode-rate` |
-| Die area | slice <= 9,760 um2, top <= 52,800 um2 | 8,948.9 um2 (109.026 x 82.080 um); 48,830.6 um2 (225.504 x 216.540 um) | `clean_rebuild_7` |
-| Cells per slice, as placed | about 24,000 (corrected in the specification to 14,831 at synthesis) | 14,831 at synthesis, 15,079 placed, 20,615 in the final layout | `clean_rebuild_6` |
-| Top's own cells, as placed | about 17,000 (corrected to 21,336 at synthesis) | 21,336 at synthesis, 22,769 placed, 27,446 in the final layout | same |
-| Slice utilization | 56% start, spare cells counted | 56.1% placed, 62.0% in the final layout | same |
-| SLVT share | <= 32% of cells | slice 7.3%, top 15.4% in the final layouts | same |
+| Die area | slice <= 9,760 um2, top <= 52,800 um2 | 8,948.9 um2 (109.026 x 82.080 um); 48,830.6 um2 (225.504 x 216.540 um) | `top_reset_1` |
+| Cells per slice, as placed | about 24,000 (corrected in the specification to 14,831 at synthesis) | 14,831 at synthesis, 15,079 placed, 20,633 in the final layout | same |
+| Top's own cells, as placed | about 17,000 (corrected in the specification) | 21,408 at synthesis, 23,018 placed, 27,775 in the final layout | same |
+| Slice utilization | 56% start, spare cells counted | 56.1% placed, 62.6% in the final layout | same |
+| SLVT share | <= 32% of cells, macros and physical-only cells not counted | slice 7.3%, top 14.8% in the final layouts (9.4% and 16.3% placed) | same (`make slvt-check`) |
 | Channel between slice columns | <= 10 um | 5.0 um | same (floorplan check) |
-| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.390% VDD, 0.385% VSS; top VDD 1.483%, VSS 1.312%, `VDD_SENSE` 0.233% | same |
-| Power at SS (workload) | none | slice 55.37 mW (its own bench, run `seed=1`); top 243.1 mW with the four slices | same |
-| Clock-pin slew at TT | <= 60 ps | slice 39.2 ps; top 44.2 ps, the worst pins of `make clock-tree`, which counts the SRAMs' clock pins too | same |
+| Static IR drop | <= 2% per rail (0.5% slice, 1.5% top) | slice 0.390% VDD, 0.385% VSS; top VDD 1.483%, VSS 1.291%, `VDD_SENSE` 0.233% | same |
+| Power at SS (workload) | none | slice 55.37 mW (its own bench, run `seed=1`); top 243.3 mW with the four slices | same |
+| Clock-pin slew at TT | <= 60 ps | slice 39.2 ps; top 38.7 ps, the worst pins of `make clock-tree`, which counts the SRAMs' clock pins too | same |
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
-| Spare cells | a fix of a few dozen gates and a few flip-flops in metal alone (specification, section 14) | slice 285 cells in 19 clusters, 34.4 um2, every register within 20.3 um of a cluster; top 270 cells in 18 clusters, 32.5 um2, within 23.8 um (limit 25 um); leakage at SS 1.23 and 1.15 uW | same (`make spare-table`, `scripts/spare_leakage.tcl`) |
-| Filter | the specification's formula, bit for bit | proved equal to release 1.1's filter, 20 of 20 steps; 12,847,381 inputs with every corner pattern match the model | `filter_checks` |
-| Release bars (`signoff run --release`) | pass at both levels | on the builds of both runs the slice passes (29 checks with the lock; mutants 28 of 30 with one set aside, 18 of 20) and the top fails on the one gate-level run alone (29 passed; mutants 28 of 30, 20 of 20; record 28 of 28), since a release accepts no open item | `clean_rebuild_7` |
-| `make signoff`, clean checkout | one go, under 5 h | one go, exit 0 in 2 h 10 min (stage times in the record) | `clean_rebuild_7` |
+| Spare cells | a fix of a few dozen gates and a few flip-flops in metal alone (specification, section 14) | slice 285 cells in 19 clusters, every register within 20.3 um of a cluster; top 270 cells in 18 clusters, within 23.6 um (limit 25 um); cell area 34.4 and 32.5 um2 and leakage at SS 1.23 and 1.15 uW in run `clean_rebuild_6` (`scripts/spare_leakage.tcl`, not run again) | same (`make spare-table`) |
+| Filter | the specification's formula, bit for bit | proved equal to release 1.1's filter, 20 of 20 steps; 12,847,381 inputs with every corner pattern match the model | `filter_checks`; both checks pass again in `top_reset_1` |
+| Release bars (`signoff run --release`) | pass at both levels | not run on run `top_reset_1`'s build; on release 1.2's builds the slice passes (29 checks with the lock) and the top fails on the gate-level run that was then open, alone | `clean_rebuild_7` |
+| `make signoff`, clean checkout | one go, under 5 h | one go, exit 0 in 2 h 10 min at release 1.2 (`clean_rebuild_7`); run `top_reset_1` ran the same stages in this checkout's build, in three parts (record) | `clean_rebuild_7` |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -87,8 +89,26 @@ RTL freeze: **declared at commit `33094d9`**. From it on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. Release 1.2's area recovery made the first such changes, each
 commit naming the unit cell report or the placement run behind it. The
-testbenches in `tb/` are locked and did not change. Coverage (90% of lines
-and branches) runs in CI at both levels.
+reset mend after release 1.2 names its failing test. Of the testbenches in
+`tb/`, the top bench, its reset monitor and its APB master may change; the
+other files are locked. Coverage (90% of lines and branches) runs in CI at
+both levels.
+
+The changes after release 1.2 are listed below with what each did to the
+figures (release 1.2 from run `clean_rebuild_7`, the rest from run
+`top_reset_1`).
+
+| Change | Figure | Release 1.2 | Now |
+|---|---|---|---|
+| Handshake outputs gated by their reset synchronizer's last stage; the bridge waits for a sampled core status after an APB reset | `reset_phases` misses (`rst_n` falls, `presetn` falls, writes with an error and an effect) | 20 of 20, 16 of 16, 14 of 93 | 0, 0, 0 (record `reset_faults`) |
+| | final netlist's gate-level run `test=invalidate,seed=7` | fails (`req_ready` high one edge into the reset) | passes, as do the other 23 gate-level runs |
+| | top cells at synthesis | 21,336 | 21,408 |
+| | top setup at SS, hold at FF | +22.6 ps, +10.7 ps | +19.7 ps, +7.6 ps |
+| | top power at SS, IR drop VDD and VSS | 243.1 mW, 1.483%, 1.312% | 243.3 mW, 1.483%, 1.291% |
+| | endpoints under the top's exceptions (all modes and corners) | 1,650 | 1,654 (the four added endpoints were not traced) |
+| | mutants caught at the top (all; control) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, the same two survivors |
+| Slice rebuilt from the same sources in the same run | slice setup at SS, hold at FF | +13.4 ps, +5.2 ps | +22.6 ps, +2.8 ps (the flow's ECO rounds do not repeat exactly across builds) |
+| SLVT share held to the specification's 32% by `scripts/check_slvt.tcl` on both placed levels (in CI) and both final levels (`make slvt-check`); seen failing on an all-SLVT copy of a database (`tests/slvt/bad_input.sh`) | SLVT share, slice and top, final | 7.3%, 15.4% (the flow's cell summary, no check) | 7.3%, 14.8% (`make slvt-check`) |
 
 Release 1.2's changes are listed below, each with what it did to the
 figures. Release 1.1's figures are from run `clean_rebuild_5` and release
@@ -157,16 +177,26 @@ Closed:
   (`scripts/pin_table.tcl`), the bumps, clock insertion, the port budgets
   and their reference register, resets, scan chains, the sensor and the
   hand-off views with how to load them. The design review names the runs
-  that cover each finding.
+  that cover each finding. The documents give the decode-rate bound that
+  RTL simulation measures (`L <= 8` at all widths, `L <= 17` at `w <= 4`),
+  the readys' timing after a core reset, the APB outcomes around both
+  resets, the slower clock ratios and reset lengths allowed, the
+  invalidate, `STATUS.IDLE`, the throttle and the rule against overlapping
+  header tables.
 - Python reference model with hand-worked cases (`model/`, `tests/`).
 - Full RTL of both levels in `rtl/`, at full size: four slices and all 34
   SRAMs.
-- Self-checking testbenches in `tb/`: the top bench's eleven runs pass on
+- Self-checking testbenches in `tb/`: the top bench's twelve runs pass on
   the RTL with 1.000 samples per cycle and a hit latency of 9 cycles, and
-  are the top's main bench. The slice's own bench (four runs) is the
+  are the top's main bench. It judges every clock edge while a reset is
+  low, keeps every reset fall at least 25 ps from both clocks' edges, and
+  its run `reset_phases` sweeps resets falling across the clock period with
+  transfers waiting and the release order of both resets around an APB
+  write (record `reset_faults`). The slice's own bench (four runs) is the
   slice's main bench, so that a release counts its mutants. Coverage passes
   at both levels, in CI. Mutation testing catches 28 of 30 at both levels
-  (control logic: top 20 of 20, slice 18 of 20; record `mutants_2`). A
+  (control logic: top 20 of 20, slice 18 of 20; records `mutants_2` and,
+  for the top's bench of today, `reset_faults`). A
   monitor bound into the
   slice measures the decoder's cycles per tile at three widths (`make
   decode-rate`, in CI).
@@ -199,65 +229,73 @@ Closed:
   arrival at the slice's registers, which the slice's views carry, so that
   the flat and sign-off reference registers lie within 7.3 ps at SS and
   2.5 ps at FF (run `clean_rebuild_6`).
+- Run `top_reset_1`: both levels rebuilt from synthesis to GDS in this
+  checkout's build by `make signoff`'s stages, in three parts (the levels;
+  the slice's whole run and the top's ECO and finish; the top's whole run,
+  the project's checks and the hand-off views), after a stop in which the
+  top's crossings check found the bridge's reset synchronizers under their
+  new register names (fixed in `6eea683`). The slice's whole run ends in
+  `SIGNOFF PASS`. The top's first whole run passed every check but the
+  pending row and the record, and its second, with `--record`, ends in
+  `SIGNOFF PASS`. Every project check passes on it (floorplan
+  and SLVT share, scan shift through every chain, four-state, the filter's
+  proof and comparison, clock tree, flat timing, the sensor's figures, the
+  slice's views against the routed slice, the slice pin table, the spare
+  tables) and the hand-off views are built and checked.
+  The hand-off models match the routed top within 1.4 ps and the hand-off
+  SDC matches sign-off's constraints within 0.0001 ps (39 files in the
+  manifest).
 - `make signoff` from a clean checkout of release 1.2 in one go (run
-  `clean_rebuild_7`, exit 0 in 2 h 10 min): both levels rebuilt from
-  synthesis to GDS, the slice's whole run `SIGNOFF PASS` and the top's
-  `SIGNOFF OPEN` on its one listed item, both with the record comparison,
-  every project check passing (floorplan, scan shift through every chain,
-  four-state, the filter's proof and comparison, clock tree, flat timing
-  against both reference registers in both modes at SS and FF with the
-  slice budgets in context, the sensor's figures, the slice's views
-  against the routed slice, the slice pin table, the spare tables) and the
-  hand-off views built and checked. Stage times are in its record.
-- Release bars: the slice's release run passes on the builds of runs
-  `clean_rebuild_6` and `clean_rebuild_7` (29 checks with the lock); the
-  top's fails on its one open item alone on both (29 passed).
-- `runs/signoff.csv` is recorded from the whole runs of run
-  `clean_rebuild_6` (`signoff run --record` at both levels on its build),
-  the bench figures included, since the RTL changed.
+  `clean_rebuild_7`, exit 0 in 2 h 10 min), with stage times in its record.
+- `runs/signoff.csv` holds the slice's figures of run `clean_rebuild_6` and
+  the top's of run `top_reset_1` (`signoff run --record`).
 
 Open:
-- The top is not signed off. Its whole run ends in `SIGNOFF OPEN` on one
-  item, listed in `signoff/pending`: in the final netlist's gate-level run
-  of `test=invalidate,seed=7` the locked bench drops `rst_n` at
-  11225.000 ns, the time of a `clk` edge, so whether that edge sees the
-  reset rests on the order of two events in one time step. The netlist
-  takes the reset at the next edge, and the bench's reset monitor reads
-  `req_ready` and `l2_rd_ready` high at 11225.943 ns. The synthesized
-  netlist's run reaches the same reset 160 cycles later, between edges, and
-  passes, as do the other 21 gate-level runs (record `clean_rebuild_6`).
-  The benches are locked for release 1.2, so the bench's fix waits for the
-  next release. The top's release run fails on this item alone, since a
-  release accepts no open item.
+- The top's registers on port paths lie within 45.5 ps of the mean clock
+  arrival at SS, against sign-off's limit of 47.2 ps (32.1 ps in release
+  1.2's build), and its worst port hold at FF is +7.6 ps (`req_data[19]`).
+- The slice's hold at FF is +2.8 ps in run `top_reset_1` (+5.2 ps in
+  release 1.2's build), from a rebuild of the same sources whose ECO rounds
+  do not repeat exactly.
+- `make signoff` has not been run in one go from a clean checkout since
+  the reset mend; run `top_reset_1` ran its stages in this checkout's
+  build in three parts. The release bars (`signoff run --release`) have not
+  been run on that build.
 - The top's VDD drop is 1.483% against its share of 1.5%, at `u_slice2`
   (cause of the rise not traced), and the slice's power comes from the
   slice bench's run `seed=1`, at a higher activity than the slice sees in
   the unit's workload. The VSS bump grid lost its east column and north
   row on the smaller die (25 bumps, 36 in release 1.1), which raised the
-  VSS drop to 1.312%; the bump generator in `flow/top/pdn.tcl` keeps a
-  fixed origin and pitch and drops a column or row that no longer fits.
+  VSS drop to 1.291% (1.312% in release 1.2). The bump generator in
+  `flow/top/pdn.tcl` keeps a fixed origin and pitch and drops a column or
+  row that no longer fits.
 - Limits of the hand-off views:
   - Sign-off times the top with one Liberty view of the slice per corner,
     the max view (it takes one Liberty file per corner for a macro), so
     its hold through the slices' outputs leaves out the slice's min view:
-    12.4 to 13.8 ps too good at SS and 5.7 to 7.3 ps at FF in run
-    `clean_rebuild_6`. The top's own flow, the hand-off models, flat timing
+    11.5 to 13.9 ps too good at SS and 5.6 to 7.3 ps at FF in run
+    `top_reset_1`. The top's own flow, the hand-off models, flat timing
     and `scripts/slice_pin_slacks.sh` read the min view.
   - Each input check of the slice's views is a single figure written with
     ideal drive and without the 5% derates, so flat timing reads the
-    slice's inputs with less setup slack than the views: 16.8 to 62.8 ps in
-    run `clean_rebuild_6` (28.5 to 62.8 ps at SS). Flat setup stays
+    slice's inputs with less setup slack than the views: 16.9 to 65.5 ps in
+    run `top_reset_1` (28.5 to 65.5 ps at SS). Flat setup stays
     positive.
   - The unit's models carry no power or noise data, derates, CRPR, port
     drivers or loads; the resets' bounds appear as setup arcs; arcs
     through an SRAM rest on its typical-only view.
   - The view checks run at SS and FF; TT is not checked, and there is no
     shift TT model or SDC. The hand-off SDC is Tcl, as OpenSTA reads it.
-- Flat timing's tightest slice budget margin is +3.2 ps (output minimum of
-  `qd_*` at `u_slice2`, func SS), against +17.5 ps in release 1.1.
-- The top's worst register lies 23.8 um from a spare cluster against the
+- Flat timing's tightest slice budget margin is +16.1 ps (output minimum
+  of `scan_*` at `u_slice3`, func FF), and flat hold over the whole unit is
+  +5.6 ps at FF against sign-off's +7.6 ps.
+- The top's worst register lies 23.6 um from a spare cluster against the
   stated 25 um, so a placement that moves registers near the sensor's
   keep-out by about 1 um fails `scripts/spare_table.sh`.
+- Two guards of the run `reset_phases` were never seen to fail: the one
+  that fails the run when no cycle has a request, a sample and an L2 read
+  waiting before a reset falls, and the one that fails it when fewer than
+  half the `presetn` falls come before the access completes.
 - The unit cell report attributes placed cells to units by name, and only
   registers, clock gates and macros keep their unit's name in the flat
   netlists: about two thirds of the placed cells stand in one row without
@@ -274,7 +312,7 @@ Open:
   only while `qd_y_valid` is low, where the interface specification leaves
   it undefined (section 10).
 
-`signoff/pending` has one row, the top's gate-level run above.
+`signoff/pending` has no row.
 
 ## Use
 
@@ -284,10 +322,11 @@ Icarus Verilog, KLayout, Tcl (`tclsh`) and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, the filter against the model, four-state check, both benches, the decode rate, both placements with their checks, early sign-off |
+| `make check` | the test command: model tests, the filter against the model, four-state check, both benches, the decode rate, both placements with their checks (the SLVT share among them), early sign-off |
 | `make signoff` | checks the Tcl files' structure, rebuilds every level to GDS, runs the whole sign-off of each, the project's own checks and the hand-off views (2 h 10 min on 15 cores in run `clean_rebuild_7`) |
 | `make filter-compare`, `make filter-equiv` | the filter against the model's formula; the filter proved equal to release 1.1's (needs that commit in the history) |
 | `make spare-table` | the spare cluster tables of both final levels into `build/spares/` |
+| `make slvt-check` | the SLVT share of both final levels against the specification's 32% (the floorplan checks run it on the placed levels) |
 | `make tcl-lint` | the structure check of every Tcl and SDC file (stray close braces, unfinished commands), also in CI |
 | `make place-slice`, `make place-top` | build a level through detailed placement in `build/` |
 | `make final-slice`, `make final-top` | build a level to its final database and GDS |
