@@ -99,7 +99,7 @@ high. An output valid, once high, stays high with its data unchanged until the
 transfer. An input valid may fall without a transfer. A port may take a
 transfer in the first cycle its ready is high, including after a reset.
 
-``req_ready`` is low during a core reset and until the third ``clk`` edge
+``req_ready`` is low during a core reset and for the first ``clk`` edges
 after ``rst_n`` rises (section 6), while the request queue is full
 (16 requests), and while an invalidate is running. At all other times
 ``req_ready`` is high. Each accepted request gives exactly one sample, and
@@ -113,9 +113,9 @@ a hit latency of 9 cycles against a limit of 11.
 
 Each L2 read is one 32-byte line, and ``l2_req_addr[4:0]`` is always 0. The L2
 must return lines in request order with a latency of at least one cycle.
-``l2_rd_ready`` goes high at the third ``clk`` edge after ``rst_n`` rises and
-stays high until the next core reset, because the unit drops lines of finished
-fills itself. The L2 must answer all reads, including the read-ahead past the
+``l2_rd_ready`` goes high after a core reset at the ``clk`` edge that
+section 6 gives and stays high until the next core reset, because the unit
+drops lines of finished fills itself. The L2 must answer all reads, including the read-ahead past the
 end of a frame that the Ketou-TMU Specification, section 3, bounds.
 Outstanding reads are forgotten in a core reset, and the L2 must drop them in
 the same reset. The L2 latency for which the decode rate holds is derived in
@@ -187,10 +187,13 @@ as 1. ``SENSOR_TRIM[7:0]`` drives ``TRIM`` directly. ``SENSOR_CODE`` takes
 
 Each reset is asserted asynchronously and must be held low for the minimum
 length derived in the Ketou-TMU Specification, section 13. ``test_mode``
-bypasses both synchronizers. The core reset lasts until its synchronizer
-releases it at the second ``clk`` edge after ``rst_n`` rises. ``req_ready``
-and ``l2_rd_ready`` go high at the third ``clk`` edge after ``rst_n`` rises,
-so the first transfer can be at the fourth.
+bypasses both synchronizers for the logic behind the ports. The five
+handshake outputs still wait for each synchronizer's last stage, so in test
+mode ``req_ready`` and ``l2_rd_ready`` go high at the second ``clk`` edge
+after ``rst_n`` rises. In func mode the core reset lasts until its
+synchronizer releases it at the second ``clk`` edge after ``rst_n`` rises,
+and ``req_ready`` and ``l2_rd_ready`` go high at the third, so the first
+transfer can be at the fourth.
 
 The port states in each reset are listed below. Each of the five handshake
 outputs is 0 at every edge while its own domain's reset is low (``presetn``
@@ -299,13 +302,13 @@ an APB access around a core reset     An access in progress at any time from the
 an APB reset during an access         The core performs the access or drops it (order
                                       free). No register changes without a bus write.
 
-an APB access just after an APB       The bridge neither starts nor answers an access
-reset                                 before the fifth ``pclk`` edge after ``presetn``
-                                      rises, when both stages of its core status
-                                      synchronizer hold a sample taken after the APB
-                                      reset. ``apb_pready`` stays low until then, so an
-                                      access started at once after the reset takes two
-                                      ``pclk`` periods longer.
+an APB access just after an APB       In func mode the bridge neither starts nor
+reset                                 answers an access before the fifth ``pclk`` edge
+                                      after ``presetn`` rises, when both stages of its
+                                      core status synchronizer hold a sample taken
+                                      after the APB reset. ``apb_pready`` stays low
+                                      until then, so an access started at once after
+                                      the reset takes two ``pclk`` periods longer.
 
 a write of ``CTRL[0] = 1`` during     Requests accepted before ``req_ready`` falls
 traffic                               finish their lookups normally, with fills as

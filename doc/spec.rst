@@ -521,7 +521,8 @@ Both clocks may run slower than these periods, in any ratio.
 
 In shift mode the chip's clock controller drives the shift clock on ``clk`` and
 ``pclk``, and the functional core clock is stopped. ``test_mode`` also
-bypasses both reset synchronizers for capture.
+bypasses both reset synchronizers for capture, except at the five handshake
+outputs (Ketou-TMU Interface Specification, section 6).
 
 10 Clocking
 ===========

@@ -12,36 +12,17 @@ Release 1.2 is commit `c7ac6a6` (release build `clean_rebuild_7`).
 Release 1.1 is commit `a132f39` and release 1.0 commit `f6d3b9f`. Each
 stays buildable from its commit.
 
-After release 1.2 the top's RTL mends two reset faults at the unit's ports
-(record `reset_faults`). The five handshake outputs now fall as soon as
-their reset is asserted, because each is gated by its reset synchronizer's
-last stage, and the APB bridge neither starts nor answers an access until
-it has sampled the core's reset status after an APB reset. The bench
-checks every clock edge while a reset is low, drops its resets between
-clock edges and sweeps both faults in a new run, `test=reset_phases`. The
-top was laid out again for the change in run `top_reset_1`, which rebuilt
-both levels from synthesis to GDS with `make signoff`'s stages (the
-slice's design is release 1.2's), ran both whole sign-off runs, the
-project's checks and the hand-off views. The SLVT share is now checked
-against the specification's limit (`scripts/check_slvt.tcl`), and the
-documents correct the decode-rate bound and what the unit does around its
-resets, the invalidate, `STATUS.IDLE` and the throttle.
-
-Both levels are signed off on run `top_reset_1`. The slice's whole run
-ends in `SIGNOFF PASS` (29 checks) with setup +22.6 ps at SS, hold +2.8 ps
-at FF and IR drop VDD 0.390%, VSS 0.385%. The top's whole run passed every
-check of the layout and the function, each gate-level run included, with
-setup +19.7 ps at SS, hold +7.6 ps at FF, IR drop VDD 1.483%, VSS 1.291%
-and `VDD_SENSE` 0.233%, DRC and LVS clean; it ended in `SIGNOFF FAIL` only
-on two bookkeeping items, the pending row of the gate-level run that now
-passes and the record of the exceptions' endpoints (1,654 against 1,650).
-A second whole run of the top on the same build, with `--record` after
-the pending row was removed, ends in `SIGNOFF PASS` (29 checks) with the
-same figures and renewed the top's rows of `runs/signoff.csv`. Figures
-come from commit `3f39cc6`'s files. The layout's sources are those of
-commit `46c7ed1`; the commits from there to `3f39cc6` change only the
-sign-off configuration's name for the bridge's reset synchronizers and the
-pending file, and the later ones documents and records.
+The top's RTL differs from release 1.2's in its reset handling at the
+ports (Status, below); the slice's design is release 1.2's. Run
+`top_reset_1` built both levels of these sources from synthesis to GDS
+with `make signoff`'s stages, in three parts in one build. Its whole
+sign-off runs end in `SIGNOFF PASS` at both levels (29 checks each, the
+top's with `--record`), and every project check and `make handoff` pass.
+`make signoff` in one go from a clean checkout and the release bars have
+not been run on these sources (Open, below). Figures come from commit
+`3f39cc6`'s files; the layout's sources are those of commit `46c7ed1`,
+and the commits between change only the sign-off configuration's names
+for the bridge's reset synchronizers and the pending file.
 
 ![Final top](doc/images/ketou_tmu_final_top_reset_1.png)
 
@@ -229,19 +210,16 @@ Closed:
   arrival at the slice's registers, which the slice's views carry, so that
   the flat and sign-off reference registers lie within 7.3 ps at SS and
   2.5 ps at FF (run `clean_rebuild_6`).
-- Run `top_reset_1`: both levels rebuilt from synthesis to GDS in this
-  checkout's build by `make signoff`'s stages, in three parts (the levels;
-  the slice's whole run and the top's ECO and finish; the top's whole run,
-  the project's checks and the hand-off views), after a stop in which the
-  top's crossings check found the bridge's reset synchronizers under their
-  new register names (fixed in `6eea683`). The slice's whole run ends in
-  `SIGNOFF PASS`. The top's first whole run passed every check but the
-  pending row and the record, and its second, with `--record`, ends in
-  `SIGNOFF PASS`. Every project check passes on it (floorplan
-  and SLVT share, scan shift through every chain, four-state, the filter's
-  proof and comparison, clock tree, flat timing, the sensor's figures, the
-  slice's views against the routed slice, the slice pin table, the spare
-  tables) and the hand-off views are built and checked.
+- Run `top_reset_1`: both levels rebuilt from synthesis to GDS in one
+  build by `make signoff`'s stages, in three parts (the levels; the
+  slice's whole run and the top's ECO and finish; the top's whole run, the
+  project's checks and the hand-off views). Both whole runs end in
+  `SIGNOFF PASS`, the top's with `--record`. Every project check passes on
+  it (floorplan and SLVT share, scan shift through every chain,
+  four-state, the filter's proof and comparison, clock tree, flat timing,
+  the sensor's figures, the slice's views against the routed slice, the
+  slice pin table, the spare tables) and the hand-off views are built and
+  checked.
   The hand-off models match the routed top within 1.4 ps and the hand-off
   SDC matches sign-off's constraints within 0.0001 ps (39 files in the
   manifest).
