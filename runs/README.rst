@@ -51,43 +51,44 @@ top_reset_1         46c7ed1  sign-off        +19.7        0.0       +7.6        
 
 The records beside this file give the cause and the fix for each run.
 
-==================  ===============================================================
-Record              Subject
-==================  ===============================================================
-loop_alone          the pointer loop synthesized alone before the slice
-slice_place_gate    the placement gate's first run and its failure on spoiled input
-slice_place_1       first slice placement on its designed floorplan
-top_place_1         first top placement, smp_data over its output budget
-mutants_1           mutation testing at both levels and the tests it called for
-scan_shift_placed   shift simulation through every chain of both placed levels
-slice_route_1       slice clock tree, routing, ECO, GDS and its whole sign-off run
-top_route_1         top clock tree, routing and GDS, sign-off timing and routing only
-slice_route_2       slice rebuilt with the SRAM grid and two ECO rounds; whole sign-off, ir fails
-top_route_2         top on slice_route_2 to GDS, whole sign-off, flat timing, clock tree figures
-slice_route_3       slice with core M5 straps at 2.7 um; whole sign-off, slack and ir fail
-top_route_3         top on slice_route_3 with the new bump grid; stopped in ECO round 1
-slice_route_4       ECO rounds again with sign-off's port reference and SRAM clock buffers on straps; SIGNOFF PASS
-slice_route_5       slice rebuilt from synthesis in an empty folder (today's RTL); SIGNOFF PASS
-top_route_4         top with the fixes for top_route_2, routed clean; its build was lost in ECO round 2
-top_route_5         top on slice_route_5; detailed routing stalled at M5 strap ends under the north slices
-top_route_6         top on the grid that keeps 1 um from the slices' pin edge; four ECO rounds, GDS; SIGNOFF OPEN (ir)
-top_route_7         top with twelve M7 straps per 10.8 um over each slice and 40 ps boundary hold; four ECO rounds, GDS; SIGNOFF PASS
-clean_rebuild_1     make signoff in a fresh clone: both levels rebuilt, both SIGNOFF PASS; flat timing's port hold miss
-top_route_8         top from its clock tree with slices balanced to their register mean and hold repaired before routing; one working ECO round; SIGNOFF PASS, flat timing passes
-clean_rebuild_2     make signoff in a fresh clone with the slice's own bench as its main bench: the same databases as slice_route_5 and top_route_8; stopped at the record checks, both SIGNOFF PASS once recorded again; release runs
-clean_rebuild_3     make signoff in one go at 93cc4b7; the slice's whole run passed, then the machine and build were lost in the top's ECO round 1
-clean_rebuild_4     make signoff in one go from a clean checkout of f6d3b9f: exit 0 in 4 h 9 min, both SIGNOFF PASS, every project check and the hand-off views pass; release 1.0
-candidate_1         release 1.1's changes from a clean checkout, commits mixed: slice SIGNOFF PASS with the new budgets; the top's ECO round 1 stopped on a hold buffer's setup miss three times, then passed with the re-estimating shrink of a132f39; top SIGNOFF PASS, every check and make handoff pass
-clean_rebuild_5     make signoff in one go from a clean checkout of a132f39: exit 0 in 4 h 29 min with no DRT-1231 retry, both SIGNOFF PASS, every project check and the hand-off checks pass, release runs pass; release 1.1
-slice_delay_target  the slice synthesized and placed with and without ABC's delay target: the same netlist, since the flow's ABC script never uses the period
-figure_traces       the causes of two figures that moved between releases 1.0 and 1.1: the slice's setup fall and the clock-pin slew rise
-slice_place_2       the trimmed slice RTL with spare clusters, placed on an outline derived again at 56%
-filter_place        runs top_place_3 to top_place_6: the filter's new forms placed at the top, and the one kept
-candidate_2         release 1.2's changes routed together: the slice's fill inputs missed setup into a payload gate, and its second ECO round stopped on RSZ-0074
-mutants_2           mutation testing of release 1.2's RTL: both levels pass both bars, the survivors and their reasons
-clean_rebuild_6     release 1.2's first build from a clean checkout: stopped at the slice's record check against release 1.1's figures; both levels recorded; slice SIGNOFF PASS, the top's gate-level run of test=invalidate,seed=7 fails on a bench race; two script faults found and fixed
-clean_rebuild_7     make signoff in one go from a clean checkout of c7ac6a6: exit 0 in 2 h 10 min, slice SIGNOFF PASS, top SIGNOFF OPEN on the one listed gate-level run, every project check and the hand-off checks pass; release 1.2
-filter_checks       the expanded filter against the model's formula and proved equal to release 1.1's filter; both checks fail on two broken copies
-reset_faults        the handshake outputs in a reset and the APB bridge after an APB reset: the bench run reset_phases fails before the RTL fix and passes after it
-top_reset_1         both levels rebuilt for the reset fix; slice SIGNOFF PASS, top passes every check of layout and function; the SLVT check on both levels; the project checks and hand-off views
-==================  ===============================================================
+===================  ===============================================================
+Record               Subject
+===================  ===============================================================
+loop_alone           the pointer loop synthesized alone before the slice
+slice_place_gate     the placement gate's first run and its failure on spoiled input
+slice_place_1        first slice placement on its designed floorplan
+top_place_1          first top placement, smp_data over its output budget
+mutants_1            mutation testing at both levels and the tests it called for
+scan_shift_placed    shift simulation through every chain of both placed levels
+slice_route_1        slice clock tree, routing, ECO, GDS and its whole sign-off run
+top_route_1          top clock tree, routing and GDS, sign-off timing and routing only
+slice_route_2        slice rebuilt with the SRAM grid and two ECO rounds; whole sign-off, ir fails
+top_route_2          top on slice_route_2 to GDS, whole sign-off, flat timing, clock tree figures
+slice_route_3        slice with core M5 straps at 2.7 um; whole sign-off, slack and ir fail
+top_route_3          top on slice_route_3 with the new bump grid; stopped in ECO round 1
+slice_route_4        ECO rounds again with sign-off's port reference and SRAM clock buffers on straps; SIGNOFF PASS
+slice_route_5        slice rebuilt from synthesis in an empty folder (today's RTL); SIGNOFF PASS
+top_route_4          top with the fixes for top_route_2, routed clean; its build was lost in ECO round 2
+top_route_5          top on slice_route_5; detailed routing stalled at M5 strap ends under the north slices
+top_route_6          top on the grid that keeps 1 um from the slices' pin edge; four ECO rounds, GDS; SIGNOFF OPEN (ir)
+top_route_7          top with twelve M7 straps per 10.8 um over each slice and 40 ps boundary hold; four ECO rounds, GDS; SIGNOFF PASS
+clean_rebuild_1      make signoff in a fresh clone: both levels rebuilt, both SIGNOFF PASS; flat timing's port hold miss
+top_route_8          top from its clock tree with slices balanced to their register mean and hold repaired before routing; one working ECO round; SIGNOFF PASS, flat timing passes
+clean_rebuild_2      make signoff in a fresh clone with the slice's own bench as its main bench: the same databases as slice_route_5 and top_route_8; stopped at the record checks, both SIGNOFF PASS once recorded again; release runs
+clean_rebuild_3      make signoff in one go at 93cc4b7; the slice's whole run passed, then the machine and build were lost in the top's ECO round 1
+clean_rebuild_4      make signoff in one go from a clean checkout of f6d3b9f: exit 0 in 4 h 9 min, both SIGNOFF PASS, every project check and the hand-off views pass; release 1.0
+candidate_1          release 1.1's changes from a clean checkout, commits mixed: slice SIGNOFF PASS with the new budgets; the top's ECO round 1 stopped on a hold buffer's setup miss three times, then passed with the re-estimating shrink of a132f39; top SIGNOFF PASS, every check and make handoff pass
+clean_rebuild_5      make signoff in one go from a clean checkout of a132f39: exit 0 in 4 h 29 min with no DRT-1231 retry, both SIGNOFF PASS, every project check and the hand-off checks pass, release runs pass; release 1.1
+slice_delay_target   the slice synthesized and placed with and without ABC's delay target: the same netlist, since the flow's ABC script never uses the period
+figure_traces        the causes of two figures that moved between releases 1.0 and 1.1: the slice's setup fall and the clock-pin slew rise
+slice_place_2        the trimmed slice RTL with spare clusters, placed on an outline derived again at 56%
+filter_place         runs top_place_3 to top_place_6: the filter's new forms placed at the top, and the one kept
+candidate_2          release 1.2's changes routed together: the slice's fill inputs missed setup into a payload gate, and its second ECO round stopped on RSZ-0074
+mutants_2            mutation testing of release 1.2's RTL: both levels pass both bars, the survivors and their reasons
+clean_rebuild_6      release 1.2's first build from a clean checkout: stopped at the slice's record check against release 1.1's figures; both levels recorded; slice SIGNOFF PASS, the top's gate-level run of test=invalidate,seed=7 fails on a bench race; two script faults found and fixed
+clean_rebuild_7      make signoff in one go from a clean checkout of c7ac6a6: exit 0 in 2 h 10 min, slice SIGNOFF PASS, top SIGNOFF OPEN on the one listed gate-level run, every project check and the hand-off checks pass; release 1.2
+filter_checks        the expanded filter against the model's formula and proved equal to release 1.1's filter; both checks fail on two broken copies
+reset_faults         the handshake outputs in a reset and the APB bridge after an APB reset: the bench run reset_phases fails before the RTL fix and passes after it
+top_reset_1          both levels rebuilt for the reset fix; slice SIGNOFF PASS, top passes every check of layout and function; the SLVT check on both levels; the project checks and hand-off views
+exception_endpoints  the four endpoints that the reset fix added under the top's exceptions: both bits of the bridge's ``status_sampled`` under the two ``presetn`` exceptions of shift mode
+===================  ===============================================================
