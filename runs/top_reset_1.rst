@@ -66,8 +66,9 @@ The top's whole run (second start)::
 Every gate-level run passed, both netlists and every start, the final
 netlist's ``test=invalidate,seed=7`` among them. The two failed items are
 bookkeeping: commit ``3f39cc6`` removes the pending row, and the exceptions
-now cover four more endpoints over all modes and corners (which four was
-not traced).
+now cover four more endpoints over all modes and corners (the bridge's
+two ``status_sampled`` bits under both ``presetn`` exceptions of shift
+mode, record ``exception_endpoints``).
 
 A second whole run on the same build, with ``--record`` after the pending
 row was removed, gave the same figures and renewed the top's rows of

@@ -86,7 +86,7 @@ figures (release 1.2 from run `clean_rebuild_7`, the rest from run
 | | top cells at synthesis | 21,336 | 21,408 |
 | | top setup at SS, hold at FF | +22.6 ps, +10.7 ps | +19.7 ps, +7.6 ps |
 | | top power at SS, IR drop VDD and VSS | 243.1 mW, 1.483%, 1.312% | 243.3 mW, 1.483%, 1.291% |
-| | endpoints under the top's exceptions (all modes and corners) | 1,650 | 1,654 (the four added endpoints were not traced) |
+| | endpoints under the top's exceptions (all modes and corners) | 1,650 | 1,654 (the D inputs of the bridge's two `status_sampled` bits under both `presetn` exceptions of shift mode, record `exception_endpoints`) |
 | | mutants caught at the top (all; control) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, the same two survivors |
 | Slice rebuilt from the same sources in the same run | slice setup at SS, hold at FF | +13.4 ps, +5.2 ps | +22.6 ps, +2.8 ps (the flow's ECO rounds do not repeat exactly across builds) |
 | SLVT share held to the specification's 32% by `scripts/check_slvt.tcl` on both placed levels (in CI) and both final levels (`make slvt-check`); seen failing on an all-SLVT copy of a database (`tests/slvt/bad_input.sh`) | SLVT share, slice and top, final | 7.3%, 15.4% (the flow's cell summary, no check) | 7.3%, 14.8% (`make slvt-check`) |
