@@ -89,7 +89,55 @@ and 20 of 20 in control logic. The two survivors are those of record
 ``mutants_2`` (0 and 3). The twelve runs take about 19 s of simulation, the new
 run 2.1 s.
 
-Not checked here: the sweeps' two guards (no cycle found with a request,
-a sample and an L2 read waiting; fewer than half the APB falls before the
-access completes) were never seen to fail. The gate-level runs and the
-layout are in record ``top_reset_1``.
+The sweeps' two guards (no cycle found with a request, a sample and an L2
+read waiting, and fewer than half the APB falls before the access
+completes) did not fail in these runs. Section 4 shows them failing. The
+gate-level runs and the layout are in record ``top_reset_1``.
+
+4 Guards seen failing
+=====================
+
+``tests/reset_guards/bad_input.sh`` makes each guard fail on a copy of the
+top bench in which one line is changed. It builds every copy and the
+committed bench with Verilator from the files of ``design.json``, with
+the macro models and the compile options of the sign-off bench stage and
+a clock-gate model of its own, and runs ``test=reset_phases,seed=12``. An edited run passes the script only
+when it ends in ``BENCH FAIL`` and every failure is its own guard's
+message, and the committed bench must end in ``BENCH PASS`` with neither
+message. A missing tool or source, an edit that does not match exactly one
+line, a build error, a run error or a time-out fails the script. The
+guards, the committed bench and the RTL are unchanged.
+
+The script was run at commit ``e348aa5``. The copies and their results
+are listed below.
+
+====================  ===============================================  ==========================
+Copy                  Edit                                             Result
+====================  ===============================================  ==========================
+``no_sample_wait``    ``core_phase_point`` sets ``smp_stall_pct`` to   guard fails at 20 of 20
+                      0 in place of 100, so no sample waits            points, run fails with 20
+                                                                       errors
+``late_presetn``      ``apb_phase_point`` waits ``length + 10 ns`` in  0 of 16 falls before
+                      place of ``length - 10 ns``, so ``presetn``      completion, run fails with
+                      falls after the write completes                  1 error
+committed bench       none                                             16 of 16 falls before
+                                                                       completion, run passes
+====================  ===============================================  ==========================
+
+The script's output (the first of the 20 lines of the first copy)::
+
+    PASS no_sample_wait: BENCH FAIL with 20 errors, 20 of 20 failures from the guard
+    BENCH FAIL at 542.743 ns: core reset phases: no cycle with a request, a sample and an L2 read waiting at phase 47 ps
+    PASS late_presetn: BENCH FAIL with 1 errors, 1 of 1 failures from the guard
+    BENCH FAIL at 13845.000 ns: APB reset phases: only 0 of 16 falls came before the write completed
+    PASS reference: BENCH PASS
+    BENCH note: core reset phases: 0 of 20 falls missed, edges high: none
+    BENCH note: APB reset phases: 0 of 16 falls missed, 16 fell before completion, edges high: none
+
+The script took 10 min 3 s. Each build takes about 5 min, nearly all of it
+in the C++ compile, and each run about 1.3 s, so the two copies are built
+side by side and the committed bench after them. The script needs
+Verilator 5.046 first on the path, because the Verilator 5.032 in
+``/usr/bin`` fails to compile the generated C++ (``lvalue required as
+left operand of assignment``), which the script reports as a build
+failure. It is run by hand and is in neither ``make check`` nor CI.
