@@ -173,7 +173,11 @@ Closed:
   low, keeps every reset fall at least 25 ps from both clocks' edges, and
   its run `reset_phases` sweeps resets falling across the clock period with
   transfers waiting and the release order of both resets around an APB
-  write (record `reset_faults`). The slice's own bench (four runs) is the
+  write (record `reset_faults`). Its two guards, which fail the run when
+  no transfer waits before a core reset falls or when fewer than half the
+  APB resets fall before the write completes, are seen failing on edited
+  copies of the bench (`tests/reset_guards/bad_input.sh`, run by hand with
+  Verilator 5.046). The slice's own bench (four runs) is the
   slice's main bench, so that a release counts its mutants. Coverage passes
   at both levels, in CI. Mutation testing catches 28 of 30 at both levels
   (control logic: top 20 of 20, slice 18 of 20; records `mutants_2` and,
@@ -270,10 +274,6 @@ Open:
 - The top's worst register lies 23.6 um from a spare cluster against the
   stated 25 um, so a placement that moves registers near the sensor's
   keep-out by about 1 um fails `scripts/spare_table.sh`.
-- Two guards of the run `reset_phases` were never seen to fail: the one
-  that fails the run when no cycle has a request, a sample and an L2 read
-  waiting before a reset falls, and the one that fails it when fewer than
-  half the `presetn` falls come before the access completes.
 - The unit cell report attributes placed cells to units by name, and only
   registers, clock gates and macros keep their unit's name in the flat
   netlists: about two thirds of the placed cells stand in one row without
