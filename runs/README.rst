@@ -47,6 +47,7 @@ candidate_2         265f892  ECO stopped      -2.5          .          .        
 clean_rebuild_6     4e6c19b  sign-off        +22.6        0.0      +10.7         0      0      4,139.3
 clean_rebuild_7     c7ac6a6  sign-off        +22.6        0.0      +10.7         0      0      4,139.3
 top_reset_1         46c7ed1  sign-off        +19.7        0.0       +7.6         0      0      4,171.3
+clean_rebuild_8     12b8668  sign-off        +19.5        0.0       +7.2         0      0      4,171.3
 ==================  =======  ============  ========  =========  =========  ========  =====  ===========
 
 The records beside this file give the cause and the fix for each run.
@@ -91,4 +92,5 @@ filter_checks        the expanded filter against the model's formula and proved 
 reset_faults         the handshake outputs in a reset and the APB bridge after an APB reset: the bench run reset_phases fails before the RTL fix and passes after it
 top_reset_1          both levels rebuilt for the reset fix; slice SIGNOFF PASS, top passes every check of layout and function; the SLVT check on both levels; the project checks and hand-off views
 exception_endpoints  the four endpoints that the reset fix added under the top's exceptions: both bits of the bridge's ``status_sampled`` under the two ``presetn`` exceptions of shift mode
+clean_rebuild_8      make signoff from a clean checkout of 12b8668: stopped at the slice's record item (setup +36.9 ps against +13.3 ps recorded); the rest by hand on the same build; both release runs SIGNOFF PASS, every project check and make handoff pass
 ===================  ===============================================================

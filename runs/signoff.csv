@@ -25,15 +25,15 @@ ketou_tmu,setup_slack_ns,0.019683
 ketou_tmu,synth_cells,21408
 ketou_tmu,timed_endpoints,20234
 ketou_tmu,wire_length_um,284084
-tmu_slice,cell_area_um2,2954.81
+tmu_slice,cell_area_um2,2953.5
 tmu_slice,core_area_um2,8540.73
 tmu_slice,die_area_um2,8948.85
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,4
-tmu_slice,hold_slack_ns,0.004848
+tmu_slice,hold_slack_ns,0.007285
 tmu_slice,period_ns,0.943
-tmu_slice,power_mw,55.3734
-tmu_slice,setup_slack_ns,0.013339
+tmu_slice,power_mw,55.3757
+tmu_slice,setup_slack_ns,0.036899
 tmu_slice,synth_cells,14831
 tmu_slice,timed_endpoints,16720
-tmu_slice,wire_length_um,123113
+tmu_slice,wire_length_um,123135

@@ -18,11 +18,17 @@ ports (Status, below); the slice's design is release 1.2's. Run
 with `make signoff`'s stages, in three parts in one build. Its whole
 sign-off runs end in `SIGNOFF PASS` at both levels (29 checks each, the
 top's with `--record`), and every project check and `make handoff` pass.
-`make signoff` in one go from a clean checkout and the release bars have
-not been run on these sources (Open, below). Figures come from commit
-`3f39cc6`'s files; the layout's sources are those of commit `46c7ed1`,
-and the commits between change only the sign-off configuration's names
-for the bridge's reset synchronizers and the pending file.
+Run `clean_rebuild_8` ran `make signoff` from a clean checkout of the
+same sources. It stopped at the slice's whole run, whose record item
+failed because the slice's setup slack came out 23.6 ps above the
+recorded figure, and its remaining steps ran by hand on the same build.
+On that build the release runs end in `SIGNOFF PASS` at both levels (29
+and 30 checks, with the lock), and every project check and `make handoff`
+pass. Figures come from run `top_reset_1` (commit `3f39cc6`'s files)
+unless a row names another run; the layout's sources are those of commit
+`46c7ed1`, and the commits between change only the sign-off
+configuration's names for the bridge's reset synchronizers and the
+pending file.
 
 ![Final top](doc/images/ketou_tmu_final_top_reset_1.png)
 
@@ -39,12 +45,12 @@ models, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +22.6 ps; top +19.7 ps | `top_reset_1` |
-| Hold, every corner | >= 0 | slice +2.8 ps at FF; top +7.6 ps at FF | same |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | slice +22.6 ps; top +19.7 ps (+36.9 ps and +19.5 ps in run `clean_rebuild_8`) | `top_reset_1` |
+| Hold, every corner | >= 0 | slice +2.8 ps at FF; top +7.6 ps at FF (+7.3 ps and +7.2 ps in run `clean_rebuild_8`) | `top_reset_1` |
 | Handshake outputs in a reset | 0 at every edge while the reset is low (interface specification, section 6) | 0 of 20 `rst_n` falls and 0 of 16 `presetn` falls at ten and eight phases with transfers waiting; the gate-level runs of both netlists pass | bench run `reset_phases`; `top_reset_1` |
 | APB access around the resets | an error means no effect (interface specification, section 8) | 0 of 93 writes with an error and an effect, `rst_n` released from 20 ns before to 70 ns after `presetn` | bench run `reset_phases` |
-| Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func, against the flat netlist's reference: R0 setup +173.8 ps SS, hold +52.6 ps FF; MX setup +187.2 ps SS, hold +55.6 ps FF; flat setup +18.9 ps SS and hold +5.6 ps FF over the whole unit; VDD drop R0 9.05 mV, MX 9.35 mV; the top's GDS with all four copies passes DRC and LVS | same (`make flat-timing`) |
-| Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +554.2 ps, hold +214.4 ps; CODE_VALID +465.9 ps, +241.6 ps; TRIM (100 ps setup, 40 ps hold at the pins) +493.1 ps, +15.5 ps; ALARM under its 943 ps bound +893.0 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.233%, pins of `u_sensor` and its port alone | same (`make sensor-check`) |
+| Both orientations (R0 `u_slice0`, `u_slice1`; MX `u_slice2`, `u_slice3`) | both levels pass | flat timing at the copies' pins, func, against the flat netlist's reference: R0 setup +173.8 ps SS, hold +52.6 ps FF; MX setup +187.2 ps SS, hold +55.6 ps FF; flat setup +18.9 ps SS and hold +5.6 ps FF over the whole unit; VDD drop R0 9.05 mV, MX 9.35 mV; the top's GDS with all four copies passes DRC and LVS | `top_reset_1` (`make flat-timing`) |
+| Thermal sensor at the routed top | port timing met against the sensor's view; no cell in the 4 um halo, no signal wire on M1 to M5 over it; `VDD_SENSE` <= 2% and joined to nothing else | worst slack at SS and FF: CODE setup +554.2 ps, hold +214.4 ps; CODE_VALID +465.9 ps, +241.6 ps; TRIM (100 ps setup, 40 ps hold at the pins) +493.1 ps, +15.5 ps; ALARM under its 943 ps bound +893.0 ps; 0 cells and 0 M1 to M5 shapes in the halo; `VDD_SENSE` 0.233%, pins of `u_sensor` and its port alone | `top_reset_1` (`make sensor-check`) |
 | Hit throughput | 1 sample per cycle | 1.000 | bench run `workload` |
 | Hit latency | <= 11 cycles | 9 | bench run `workload` |
 | Decode rate per slice | one subblock a cycle, a tile in about 26 cycles (about 50 at width 8) | decoder's own cycles per tile, first payload line to last write, at full line rate: 27 at `DECODE_WIDTH` 16, 51 at 8, 99 at 4 (every tile but one in each run; that tile waited behind back-to-back lookups, whose reads win over decoder writes by the specification) | `make decode-rate` |
@@ -60,8 +66,8 @@ models, so it is an estimate.
 | DRC and LVS | clean | slice and top: 0 DRC beyond stock markers, LVS pass | same |
 | Spare cells | a fix of a few dozen gates and a few flip-flops in metal alone (specification, section 14) | slice 285 cells in 19 clusters, every register within 20.3 um of a cluster; top 270 cells in 18 clusters, within 23.6 um (limit 25 um); cell area 34.4 and 32.5 um2 and leakage at SS 1.23 and 1.15 uW in run `clean_rebuild_6` (`scripts/spare_leakage.tcl`, not run again) | same (`make spare-table`) |
 | Filter | the specification's formula, bit for bit | proved equal to release 1.1's filter, 20 of 20 steps; 12,847,381 inputs with every corner pattern match the model | `filter_checks`; both checks pass again in `top_reset_1` |
-| Release bars (`signoff run --release`) | pass at both levels | not run on run `top_reset_1`'s build; on release 1.2's builds the slice passes (29 checks with the lock) and the top fails on the gate-level run that was then open, alone | `clean_rebuild_7` |
-| `make signoff`, clean checkout | one go, under 5 h | one go, exit 0 in 2 h 10 min at release 1.2 (`clean_rebuild_7`); run `top_reset_1` ran the same stages in this checkout's build, in three parts (record) | `clean_rebuild_7` |
+| Release bars (`signoff run --release`) | pass at both levels | both pass on run `clean_rebuild_8`'s build, with the lock: slice `SIGNOFF PASS` (29 checks), top `SIGNOFF PASS` (30 checks) | `clean_rebuild_8` |
+| `make signoff`, clean checkout | one go, under 5 h | not in one go on the current sources: run `clean_rebuild_8` stopped after 3 h 27 min at the slice's whole run, on its record item alone (setup +36.9 ps against the recorded +13.3 ps), and its remaining steps ran by hand on the same build; one go, exit 0 in 2 h 10 min at release 1.2 (`clean_rebuild_7`) | `clean_rebuild_8`, `clean_rebuild_7` |
 | Pointer loop alone | closes at 943 ps | +329 ps | `loop_alone` |
 
 ## Status
@@ -229,20 +235,30 @@ Closed:
   manifest).
 - `make signoff` from a clean checkout of release 1.2 in one go (run
   `clean_rebuild_7`, exit 0 in 2 h 10 min), with stage times in its record.
-- `runs/signoff.csv` holds the slice's figures of run `clean_rebuild_6` and
-  the top's of run `top_reset_1` (`signoff run --record`).
+- Run `clean_rebuild_8`: `make signoff` from a clean checkout of the
+  current sources built both levels to GDS with their final views; its
+  remaining steps ran by hand on the same build after the slice's record
+  item stopped it. The slice's whole run with `--record` and both release
+  runs end in `SIGNOFF PASS` (slice +36.9 ps, +7.3 ps; top +19.5 ps,
+  +7.2 ps, IR drop VDD 1.484%, VSS 1.291%), and every project check and
+  `make handoff` pass on that build.
+- `runs/signoff.csv` holds the slice's figures of run `clean_rebuild_8`
+  and the top's of run `top_reset_1` (`signoff run --record`).
 
 Open:
 - The top's registers on port paths lie within 45.5 ps of the mean clock
   arrival at SS, against sign-off's limit of 47.2 ps (32.1 ps in release
   1.2's build), and its worst port hold at FF is +7.6 ps (`req_data[19]`).
 - The slice's hold at FF is +2.8 ps in run `top_reset_1` (+5.2 ps in
-  release 1.2's build), from a rebuild of the same sources whose ECO rounds
-  do not repeat exactly.
-- `make signoff` has not been run in one go from a clean checkout since
-  the reset mend; run `top_reset_1` ran its stages in this checkout's
-  build in three parts. The release bars (`signoff run --release`) have not
-  been run on that build.
+  release 1.2's build, +7.3 ps in run `clean_rebuild_8`), from rebuilds of
+  the same sources whose routing and ECO rounds do not repeat exactly.
+- `make signoff` has not run in one go on the current sources. In run
+  `clean_rebuild_8` the slice's detailed route came out different from
+  run `top_reset_1`'s on the same global route (122,003 um against
+  121,999 um), its ECO rounds ended 14.3 ps apart in setup, and the
+  slice's whole run failed its record item against the figures then
+  recorded. The router's variation between builds was not traced, so a
+  clean build can stop there again while the layout meets every limit.
 - The top's VDD drop is 1.483% against its share of 1.5%, at `u_slice2`
   (cause of the rise not traced), and the slice's power comes from the
   slice bench's run `seed=1`, at a higher activity than the slice sees in
